@@ -152,35 +152,47 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - S
      - A same-zone request is ignored only while the flag is set; an AXI write
        to the active zone's set clears the flag.
-     - bench ``zones``
+     - bench ``zones``: after a head change the active zone is requested
+       again, must load and runs case reset_b bit-exact on the rewritten set;
+       zone 0 requested after a core reset loads and is swapped in. Bench
+       ``backtoback`` requests zone 0 with the flag clear after power-up.
    * - S2
      - After a head change the first zone switch writes the old head's active
        set over the new head's copy.
      - S
      - An AXI write to the active zone's set clears the flag, so its write-back
        is suppressed.
-     - bench ``zones``
+     - bench ``zones``: after write-back and a rewrite of all eight sets with
+       zone 0 active, zone 5 is swapped in and zone 0 must read back exactly
+       as rewritten.
    * - S3
      - Clearing the sample history at a sector start creates large false noise
        (``n(-1) = -yi(-1)``) in the metric and the update of every sector.
      - S
      - In a sector's first step ``n(2m-2)`` and ``n(2m-1)`` are forced to 0 in
        every branch; the model does the same.
-     - bench ``adapt``, ``gap50`` (bit-exact against the model)
+     - model self-test: the first step after a noiseless sector of all ones
+       against metrics and deltas worked by hand. Bench ``gap50`` and
+       ``backtoback`` (final sets bit-exact against the model, which a sector
+       start without the forcing changes; ``adapt`` does not show it).
    * - S4
      - A sector that starts during a write-back command finds the active set
        swapped out and partly shifted.
      - S
      - ``set_copy`` copies active to shadow, so the active set stays in
        place; the command is refused while a switch is pending.
-     - bench ``zones``
+     - bench ``zones``: two write-back commands in the gap of case gap50, the
+       second taken 10 cycles before the next start, with the case bit-exact;
+       refusals with a set loaded and while loading.
    * - S5
      - After a core reset in mid-sector the rest of the sector is accepted
        without a start, and a start offered during reset can slip in.
      - S
      - Samples are not accepted during reset, and afterwards only from a new
        ``smp_start``.
-     - bench ``core_reset``
+     - bench ``core_reset``: mid-sector reset with the rest of the sector
+       ignored (no output, one stray end counted), then a start offered in
+       every reset cycle and case reset_a bit-exact from cycle 0.
    * - M1
      - Every tile adapts its winning branch after each step. Fifteen of the
        sixteen winners lie on paths the detector will not choose, so their large

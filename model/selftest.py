@@ -65,6 +65,48 @@ def check_branch_metric():
                  "branch (11, 2) metric 32 with deltas 0, 0, 0 as worked by hand") and good
 
 
+# SECTOR START BY HAND
+
+def check_sector_start():
+    # Two noiseless sectors of all ones run back to back on target 12, 6, -1,
+    # so every sample is 17 and the first step of B has A's last samples
+    # behind it. Branch (15, 0) has ideal samples 7, 19, 17, 17. With n(2m-2)
+    # and n(2m-1) forced to 0 and n(2m) = n(2m+1) = 0, both errors are 0 and
+    # bm = 2 lam = 16, the same as on the true branch (15, 3).
+    # With A's samples as history, n = 10, -2, 0, 0: P(2m) = -896 -> -3, e = 3,
+    # q = 916 >> 5 = 28; P(2m+1) = 128 -> 1, e = -1, q = 3; bm = 47. A history
+    # cleared to 0 gives n = -7, -19, 0, 0 and bm = 294.
+    # Sets are held, so the four branches of a tile tie, j* = 0 everywhere and
+    # S2 = 0 for every winner. Tile 15 adapts by dp1 = 0, dp2 = 0, dw = +2.
+    target = cases.DEFAULT_TARGET
+    level = sum(model.tap_levels(target))
+    stimulus = cases.Stimulus(np.random.default_rng(15))
+    stimulus.idle(6)
+    for _ in range(2):
+        stimulus.sector(np.ones(2 * model.MIN_SECTOR, dtype=np.int64), np.full(2 * model.MIN_SECTOR, level))
+    stimulus.drain()
+    entries = np.full(model.BRANCHES, model.pack_entries(128, -64, 100, model.LOGVAR[100 >> 3]))
+    record, _, _, _ = model.detect(stimulus.words(), target, cases.zone_table({0: entries}), [0, 0],
+                                   update_delay=FROZEN)
+    first = np.nonzero(record["first"])[0][1]
+    bm = record["bm"][first]
+
+    ideal = model.ideal_levels(*model.tap_levels(target))
+    carried, _, _, _ = model.branch_values(model.SetBank(entries, 0), ideal, (level, level), (level, level))
+    good = check(level == 17 and carried[60] == 47,
+                 "branch (15, 0) metric 47 with the previous sector's samples as history")
+    good &= check(bm[60] == 16 and bm[63] == 16,
+                  "branches (15, 0) and (15, 3) have metrics %d and %d in the first step after a noiseless "
+                  "sector (16 by hand)" % (bm[60], bm[63]))
+    good &= check(np.all(bm.reshape(model.STATES, 4) == bm[::4, None]),
+                  "the four branches of every tile have one metric in a sector's first step")
+    winner = tuple(int(record[field][first][15]) for field in ("decision", "dp1", "dp2", "dw"))
+    good &= check(winner == (0, 0, 0, 2) and not np.any(record["dp2"][first]),
+                  "first-step updates: every dp2 is 0, tile 15 adapts branch %d by %d, %d, %+d "
+                  "(0 by 0, 0, +2 by hand)" % winner)
+    return good
+
+
 # TRACEBACK
 
 def closed_form(record):
@@ -180,6 +222,7 @@ def main():
     results = [
         check_logvar(),
         check_branch_metric(),
+        check_sector_start(),
         check_zero_noise(),
         check_traceback_forms(),
         check_update_visibility(),

@@ -768,10 +768,10 @@ module ashfall_tb;
     drive_idle();
   endtask
 
-  task automatic play_junk(int length);
+  task automatic play_junk(int length, bit with_start);
     for (int step = 0; step < length; step++) begin
       smp_valid = 1'b1;
-      smp_start = 1'b0;
+      smp_start = with_start;
       smp_end = 1'b0;
       smp_data0 = 6'($urandom);
       smp_data1 = 6'($urandom);
@@ -1066,6 +1066,7 @@ module ashfall_tb;
     logic [31:0] value;
     logic [31:0] sectors_before;
     longint      first;
+    longint      lead;
 
     // after reset
     expect_register(REG_ZONE, 32'hFFFF_FFFF, 32'h0, "ZONE after reset");
@@ -1217,6 +1218,21 @@ module ashfall_tb;
     wait_case_stim();
     finish_case(sectors_before);
 
+    // head change that requests the active zone again: the rewritten set loads
+    for (int zone = 0; zone < 8; zone++)
+      if (zone != sector_zone[0]) begin
+        fill_marked_zone(zone);
+        write_zone(zone);
+      end
+    load_case_sets();
+    expect_register(REG_ZONE, 32'h0000_0017, 32'(sector_zone[0]), "flag after rewriting the active zone");
+    axi_write(REG_ZONE, 32'(sector_zone[0]));
+    wait_loaded(sector_zone[0], "active zone requested after a head change");
+    axi_read(REG_SECTORS, sectors_before);
+    start_case(aligned_edge(edge_count + 8));
+    wait_case_stim();
+    finish_case(sectors_before);
+
     // a sector that starts during a write-back command keeps the active sets
     core_reset_pulse(12);
     read_case("gap50");
@@ -1232,6 +1248,25 @@ module ashfall_tb;
     read_zone_register(value);
     if (!value[14])
       error($sformatf("no write-back running as the next sector starts (ZONE 0x%08x)", value));
+    wait_case_stim();
+    finish_case(sectors_before);
+
+    // the same with the next start about 10 cycles after the command is taken
+    core_reset_pulse(12);
+    prepare_case();
+    axi_read(REG_SECTORS, sectors_before);
+    start_case(aligned_edge(edge_count + 8));
+    wait_edge(case_base + sector_first[1] - 16);
+    axi_write(REG_CMD, 32'h1);
+    lead = case_base + sector_first[1] - (last_aw_edge + 2);
+    if (lead < 9 || lead > 11)
+      error($sformatf("write-back command taken %0d cycles before the sector start, expected 9 to 11", lead));
+    else
+      note($sformatf("write-back command taken %0d cycles before the sector start", lead));
+    wait_edge(case_base + sector_first[1] + 2);
+    read_zone_register(value);
+    if (!value[14])
+      error($sformatf("no write-back running after a start 10 cycles behind the command (ZONE 0x%08x)", value));
     wait_case_stim();
     finish_case(sectors_before);
   endtask
@@ -1322,17 +1357,20 @@ module ashfall_tb;
     axi_write(REG_TARGET, case_target);
     wait_edge(first + 1700 + LATENCY + 16);
 
-    // second reset, a start one cycle before it ends and a sector at cycle 0
+    // second reset, a start offered in every reset cycle and a sector at cycle 0
     drop = edge_count + 1;
     fork
       begin
         wait_edge(drop);
-        play_junk(37);
+        play_junk(2, 1'b0);
+        play_junk(35, 1'b1);
       end
     join_none
     wait_edge(drop);
     rst_n = 1'b0;
     wait_edge(drop + 36);
+    if (core_enter != drop + 2)
+      error($sformatf("bench reset model: core entered reset at edge %0d, expected %0d", core_enter, drop + 2));
     rst_n = 1'b1;
     wait_edge(drop + 37);
     smp_valid = 1'b1;
