@@ -427,7 +427,9 @@ to the 16 tile clock pins, which sit at one point on every tile because all
 tiles keep orientation R0. The H-tree aims at 30 ps between tile clock pins,
 which the loop budget counts on. The limit is 100 ps of skew across all
 registers of both levels, measured on flat timing. The SRAM clock pins are taken
-off before the top's tree is built and hung on the register tree after it.
+off before the top's tree is built and hung on the register tree after it, each
+on a buffer of its own beside the leaf buffer of the nearest register, so that
+no register's leaf net carries an SRAM.
 
 The H-tree has three levels of BUFx12: a feeder beside the clock port, a root
 at the centre of the 16 pins, and one buffer at the centre of each quadrant,
@@ -437,7 +439,12 @@ tiles. The tiles' flops sit behind the tile's own tree, whose insertion delay
 the tile's timing view gives as its clock-tree path. Delay chains of BUFx2 at
 the root of the core register tree bring the top's registers to the tiles'
 flops, and a chain at the root of ``axi_clk`` brings the AXI registers to the
-core registers, since both clocks are edge aligned at the pins.
+core registers, since both clocks are edge aligned at the pins. The top's
+registers aim at the middle of the tiles' register arrivals, that is the tile
+clock pins plus the mean of the earliest and latest clock-tree paths of the
+tile's timing view. The chains are set on placement parasitics when the tree
+is built and set again on the global routes, where the H-tree's upper-layer
+wires are known.
 
 Scan chains are stitched by location after placement: two chains in each tile
 and chains of the top's own registers, kept apart by clock. No chain ends on a

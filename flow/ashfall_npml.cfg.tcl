@@ -92,7 +92,9 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_clock_pins {fakeram7_256x34/clk fakeram7_256x32/clk}
 
 # ROUTING
-set setup_margin 0
+# Flat timing of the first pass read the loop 30 ps worse than the top did on
+# the tile's views, so repair at the top aims that far past zero.
+set setup_margin 30
 set hold_margin 10
 
 # LOOP

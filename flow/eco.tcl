@@ -18,7 +18,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
   close $status
   report_stage eco
   write_db $build/eco.odb
-  return
+  exit 0
 }
 
 # Until the ECO has routed clean, the routed database stands as its result.

@@ -35,5 +35,5 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_macro_clock_pins {}
 
 # ROUTING
-set setup_margin 0
+set setup_margin 10
 set hold_margin 10

@@ -10,6 +10,29 @@ set_global_routing_layer_adjustment $route_layer_min-$route_layer_max 0.25
 global_route -guide_file $build/route.guide -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# At the top the H-tree and the delay chains were set on placement parasitics,
+# which cannot tell how the H-tree's branches take their layers. The tile
+# branches and the chains are set again on the global routes, and the design
+# is routed again from the start, since repair refuses nets edited in an
+# incremental session (EST-0104).
+set top_level [info exists tile_master]
+if {$top_level} {
+  source flow/top_clock.tcl
+  lassign [tile_insertion $build/lib/${tile_master}_[lindex $corners 0].lib] tile_earliest tile_latest tile_offset
+  lassign [top_clock_pins] tile_pins clk_pins axi_pins
+  report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
+  report_tile_pins $tile_pins
+  set tile_arrival [tune_tiles $tile_pins]
+  set clk_arrival [balance_core $clk_pins [expr {$tile_arrival + $tile_offset}]]
+  balance_axi $axi_pins $clk_arrival
+  detailed_placement
+  global_route -guide_file $build/route.guide -congestion_report_file $reports/route_congestion.rpt
+  estimate_parasitics -global_routing
+  report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
+  report_tile_pins $tile_pins
+}
+
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
@@ -17,6 +40,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide
+if {$top_level} {
+  estimate_parasitics -global_routing
+  report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
+  set loop_report $reports/loop_wires_route.txt
+  source flow/top_loop.tcl
+}
 
 # DETAILED ROUTE
 # The routed database is kept before the check, so that hours of routing

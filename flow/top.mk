@@ -55,7 +55,12 @@ endif
 abstract-dev-$(TOP): $(TOP_DIR)/lib/npml_tile.lef $(TOP_DIR)/lib/npml_tile_FF.lib ;
 
 # FLOORPLAN
-$(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(TOP_DIR)/lib/npml_tile.lef $(TOP_DIR)/lib/npml_tile_FF.lib $(TOP_DIR)/lib/srams $(TOP_DIR)/lib/unpacked \
+# Every stage reads each tile view that lib/ holds: the finished tile's three
+# corners, or the placed tile's SS and FF.
+TILE_VIEW_CORNERS = $(if $(filter final,$(TILE_VIEWS)),SS TT FF,SS FF)
+
+$(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(TOP_DIR)/lib/npml_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_DIR)/lib/npml_tile_$(corner).lib) \
+  $(TOP_DIR)/lib/srams $(TOP_DIR)/lib/unpacked \
   flow/common.tcl flow/$(TOP).cfg.tcl flow/top_floorplan.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 
@@ -125,7 +130,11 @@ feed-points: $(TOP_DIR)/pdn.odb scripts/feed_points.tcl
 # CLOCK TREE
 # The top builds its own H-tree to the tile clock pins and balances its
 # registers against the tiles' flops (flow/top_cts.tcl).
-$(TOP_DIR)/cts.sha256: flow/top_cts.tcl
+$(TOP_DIR)/cts.sha256: flow/top_cts.tcl flow/top_clock.tcl
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256
 	$(call run_stage,$(TOP),cts,$(OPENROAD) flow/top_cts.tcl)
+
+# The route stage sets the delay chains again on global routes and measures
+# the path-metric wires there.
+$(TOP_DIR)/route.sha256: flow/top_clock.tcl flow/top_loop.tcl

@@ -4,40 +4,7 @@ load_design $build/place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc dbu {microns} {
-  return [ord::microns_to_dbu $microns]
-}
-
-# Mean arrival in ps over a list of clock pins
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# A buffer at x, y (um) that takes over the loads of net, which then drives
-# only the buffer. Returns the buffer's output net.
-proc buffer_loads {net loads master name x y} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  return $output
-}
+source flow/top_clock.tcl
 
 # CLOCK OF EACH REGISTER
 set clock_of [dict create]
@@ -91,7 +58,9 @@ if {[llength $tile_pins] != 16} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin joins the leaf net of the nearest register on its clock.
+# Each SRAM clock pin gets a buffer of its own beside the nearest register's
+# leaf buffer, on that buffer's input net, so that it arrives with the
+# registers without loading their leaf net.
 set register_clocks [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -102,6 +71,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macro_clock_buffers 0
 foreach entry $detached {
   lassign $entry iterm clock
   lassign [$iterm getAvgXY] found x y
@@ -115,16 +85,30 @@ foreach entry $detached {
       set nearest $clock_pin
     }
   }
-  $iterm connect [$nearest getNet]
+  set leaf_driver ""
+  foreach other [[$nearest getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    error "no leaf buffer drives [[$nearest getInst] getName]"
+  }
+  lassign [[$nearest getInst] getLocation] lx ly
+  set name macro_clock_buffer_$macro_clock_buffers
+  buffer_loads [[$leaf_driver findITerm A] getNet] {} [[$leaf_driver getMaster] getName] $name [um $lx] [um $ly]
+  $iterm connect [[[$block findInst $name] findITerm Y] getNet]
+  incr macro_clock_buffers
 }
+puts "SRAM clock pins on $macro_clock_buffers buffers of their own"
 
 # TILE H-TREE
 # Every tile is R0 on a regular grid, so the 16 clock pins form a 4 x 4 grid.
-# A feeder at the clock port drives a root at their centre, the root drives one
-# buffer at the centre of each quadrant, and each of those drives its four
-# tiles. Every branch of a level has the same length.
-set htree_buffer BUFx12_ASAP7_75t_L
-set htree_delay_buffer BUFx2_ASAP7_75t_L
+# A feeder at the clock port drives a root at their centre, the root one
+# buffer at the centre of each quadrant, and each of those its four tiles.
+# Every branch is a net of its own from a buffer at the branch point: a net
+# with several sinks is routed as a Steiner tree, whose shared trunk put 51 ps
+# between the tiles of one quadrant on global routes.
 set points {}
 foreach iterm $tile_pins {
   lassign [$iterm getAvgXY] found x y
@@ -154,75 +138,49 @@ foreach {west north} {1 1 1 0 0 1 0 0} {
     error "quadrant $west $north holds [llength $quadrant] tile clock pins"
   }
   lassign [centre $quadrant] x y
-  buffer_loads $root_net [lmap point $quadrant {lindex $point 0}] $htree_buffer htree_q${west}${north} $x $y
+  set branch_net [buffer_loads $root_net {} $htree_buffer htree_r${west}${north} $root_x $root_y]
+  set quadrant_net [buffer_loads $branch_net {} $htree_buffer htree_q${west}${north} $x $y]
+  foreach point $quadrant {
+    set iterm [lindex $point 0]
+    buffer_loads $quadrant_net [list $iterm] $htree_buffer htree_[[$iterm getInst] getName] $x $y
+  }
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # LATENCY BALANCE
-# The tiles' own tree adds the insertion delay their timing view states, so
-# the top's registers aim at the tile pins' mean arrival plus that delay. The
-# AXI clock is edge aligned with the core clock, so its registers aim at the
-# same arrival. Delay chains sit at the root of the earlier tree.
-set handle [open $build/lib/${tile_master}_[lindex $corners 0].lib]
-set view [read $handle]
-close $handle
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_insertion]} {
-  error "no max_clock_tree_path in the tile's timing view"
-}
-set tile_pin_names [lmap iterm $tile_pins {get_pins [string map {\\ {}} [[$iterm getInst] getName]]/clk}]
-set tile_target [expr {[mean_arrival $tile_pin_names] + $tile_insertion}]
-set clk_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[string match SDFH* [[[[sta::sta_to_db_pin $pin] getMTerm] getMaster] getName]]} {
-    lappend clk_pins $pin
+# The tiles' own tree puts their flops behind the clock pin by the insertion
+# delay that their timing view states, and the top's registers aim at the
+# middle of that range. The AXI clock is edge aligned with the core clock, so
+# its registers aim at the core registers. Delay chains sit at the root of the
+# earlier tree.
+lassign [tile_insertion $build/lib/${tile_master}_[lindex $corners 0].lib] tile_earliest tile_latest tile_offset
+lassign [top_clock_pins] tile_pin_names clk_pins axi_pins
+puts [format "tile tree %.1f to %.1f ps" $tile_earliest $tile_latest]
+report_clock_balance $tile_pin_names $tile_offset $clk_pins $axi_pins
+add_stages clk clk_delay 1
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  set target [expr {[mean_arrival $tile_pin_names] + $tile_offset}]
+  if {abs($target - [mean_arrival $clk_pins]) < [stage_delay] / 2} {
+    break
   }
+  balance_core $clk_pins $target
+  estimate_parasitics -placement
 }
-set axi_pins {}
-foreach pin [all_registers -clock axi_clk -clock_pins] {
-  lappend axi_pins $pin
-}
-puts [format "tile flops at %.1f ps (pins %.1f + tile tree %.1f), top clk registers at %.1f, axi registers at %.1f" \
-  $tile_target [mean_arrival $tile_pin_names] $tile_insertion [mean_arrival $clk_pins] [mean_arrival $axi_pins]]
-
-# Each stage is one delay buffer, added until the next would overshoot. The
-# target is measured again after every stage, since a stage unloads the port
-# net that the other tree hangs on too.
-proc balance {pins target_script net_name prefix} {
-  global block htree_delay_buffer
-  set port_net [[$block findBTerm $net_name] getNet]
-  set stages 0
-  while {1} {
-    set target [uplevel #0 $target_script]
-    set before [mean_arrival $pins]
-    if {$target - $before < 10.0} {
-      break
-    }
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {![string match htree_feeder [[$iterm getInst] getName]]} {
-        lappend loads $iterm
-      }
-    }
-    lassign [[$block findBTerm $net_name] getFirstPinLocation] found x y
-    buffer_loads $port_net $loads $htree_delay_buffer ${prefix}_$stages [expr {[um $x] + 4.0 + $stages}] [um $y]
-    estimate_parasitics -placement
-    incr stages
+for {set round 0} {$round < 3} {incr round} {
+  set target [mean_arrival $clk_pins]
+  if {abs($target - [mean_arrival $axi_pins]) < [stage_delay] / 2} {
+    break
   }
-  puts [format "%s: %d delay stages, mean arrival %.1f ps against %.1f" $prefix $stages [mean_arrival $pins] $target]
+  balance_axi $axi_pins $target
+  estimate_parasitics -placement
 }
-set tile_flops {expr {[mean_arrival $tile_pin_names] + $tile_insertion}}
-balance $clk_pins $tile_flops clk clk_delay
-balance $axi_pins {mean_arrival $clk_pins} axi_clk axi_delay
 global_connect
 detailed_placement
 estimate_parasitics -placement
-puts [format "after balance: tile flops %.1f, top clk registers %.1f, axi registers %.1f ps" \
-  [expr {[mean_arrival $tile_pin_names] + $tile_insertion}] [mean_arrival $clk_pins] [mean_arrival $axi_pins]]
-set tile_arrivals [lsort -real [lmap pin $tile_pin_names {get_property $pin arrival_max_rise}]]
-puts [format "tile clock pins: %.1f to %.1f ps, spread %.1f ps" [lindex $tile_arrivals 0] [lindex $tile_arrivals end] \
-  [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]]
+report_clock_balance $tile_pin_names $tile_offset $clk_pins $axi_pins
 
 # PORT BUDGETS
 # The port delays count from the mean register arrival once the tree exists.

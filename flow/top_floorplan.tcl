@@ -215,8 +215,45 @@ set decision_x [snap_down [expr {$array_x1 + $sram_logic_gap}] $site_width]
 set centres [lrepeat 4 $array_mid]
 lappend sram_report {*}[stack_srams $decision_srams $centres $decision_x R0]
 
+# The sign-off deck wants 40 nm between M4 ends on one track and counts an
+# SRAM's M4 obstruction as metal, but the router keeps only the technology
+# LEF's 24 nm from it. An M4 obstruction 40 nm wide along both upright edges
+# of each SRAM keeps wire ends off, open on the tracks of its pins.
+proc sram_edge_keepout {inst} {
+  global block
+  set layer [[ord::get_db_tech] findLayer M4]
+  set depth [dbu 0.040]
+  set spacing [dbu 0.024]
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box xMax]] {
+    set openings {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin xMin] == $edge || [$pin xMax] == $edge} {
+        lappend openings [list [expr {[$pin yMin] - $spacing}] [expr {[$pin yMax] + $spacing}]]
+      }
+    }
+    set x0 [expr {$edge == [$box xMin] ? $edge - $depth : $edge}]
+    set bottom [$box yMin]
+    foreach opening [lsort -integer -index 0 $openings] {
+      lassign $opening low high
+      if {$low > $bottom} {
+        odb::dbObstruction_create $block $layer $x0 $bottom [expr {$x0 + $depth}] $low
+      }
+      set bottom [expr {max($bottom, $high)}]
+    }
+    if {$bottom < [$box yMax]} {
+      odb::dbObstruction_create $block $layer $x0 $bottom [expr {$x0 + $depth}] [$box yMax]
+    }
+  }
+}
+
 foreach inst [concat $set_srams $decision_srams] {
   sram_blockage $inst
+  sram_edge_keepout $inst
 }
 
 # ROWS AND TAPS

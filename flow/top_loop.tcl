@@ -1,7 +1,11 @@
-source flow/common.tcl
-
-load_design $build/place.odb
-estimate_parasitics -placement
+# As a stage of its own, on placement parasitics; the route stage sources it
+# on global-route parasitics with its own report.
+if {![info exists loop_report]} {
+  source flow/common.tcl
+  load_design $build/place.odb
+  estimate_parasitics -placement
+  set loop_report $reports/loop_wires.txt
+}
 
 # PATH-METRIC WIRES
 # Tile s drives pm_in_j of tile 4 (s mod 4) + j. The wire delay of an edge is
@@ -23,7 +27,7 @@ for {set source 0} {$source < 16} {incr source} {
   }
 }
 
-set handle [open $reports/loop_wires.txt w]
+set handle [open $loop_report w]
 puts $handle "source  sink  port     wire (ps)"
 foreach edge [lsort -real -decreasing -index 3 $edges] {
   lassign $edge source sink port delay
@@ -33,4 +37,4 @@ lassign [lindex [lsort -real -decreasing -index 3 $edges] 0] source sink port de
 puts $handle [format "worst edge u_tile_%d to u_tile_%d pm_in_%d: %.1f ps against %d ps, margin %.1f ps" \
   $source $sink $port $delay $loop_wire_budget [expr {$loop_wire_budget - $delay}]]
 close $handle
-puts [read [open $reports/loop_wires.txt]]
+puts [read [open $loop_report]]
