@@ -54,7 +54,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-STAGES = synth gpl place cts route extract eco final
+STAGES = synth gpl place cts balance route extract eco final
 .NOTINTERMEDIATE: $(foreach stage,$(STAGES),$(BUILD)/%/$(stage).sha256 $(BUILD)/%/$(stage).odb) \
   $(BUILD)/%/synth.v $(BUILD)/%/route.spef $(BUILD)/%/final.gds $(BUILD)/%/lib/unpacked $(BUILD)/npml_tile/abstract/npml_tile_%.lib
 

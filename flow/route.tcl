@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_design $build/cts.odb
+load_design $build/[expr {[info exists tile_master] ? "balance" : "cts"}].odb
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -10,25 +10,12 @@ set_global_routing_layer_adjustment $route_layer_min-$route_layer_max 0.25
 global_route -guide_file $build/route.guide -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
-# CLOCK BALANCE ON GLOBAL ROUTES
-# At the top the H-tree and the delay chains were set on placement parasitics,
-# which cannot tell how the H-tree's branches take their layers. The tile
-# branches and the chains are set again on the global routes, and the design
-# is routed again from the start, since repair refuses nets edited in an
-# incremental session (EST-0104).
+# The top's tree was set again on a trial global route (flow/top_balance.tcl).
 set top_level [info exists tile_master]
 if {$top_level} {
   source flow/top_clock.tcl
   lassign [tile_insertion $build/lib/${tile_master}_[lindex $corners 0].lib] tile_earliest tile_latest tile_offset
   lassign [top_clock_pins] tile_pins clk_pins axi_pins
-  report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
-  report_tile_pins $tile_pins
-  set tile_arrival [tune_tiles $tile_pins]
-  set clk_arrival [balance_core $clk_pins [expr {$tile_arrival + $tile_offset}]]
-  balance_axi $axi_pins $clk_arrival
-  detailed_placement
-  global_route -guide_file $build/route.guide -congestion_report_file $reports/route_congestion.rpt
-  estimate_parasitics -global_routing
   report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
   report_tile_pins $tile_pins
 }

@@ -135,6 +135,14 @@ $(TOP_DIR)/cts.sha256: flow/top_cts.tcl flow/top_clock.tcl
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha256
 	$(call run_stage,$(TOP),cts,$(OPENROAD) flow/top_cts.tcl)
 
-# The route stage sets the delay chains again on global routes and measures
-# the path-metric wires there.
-$(TOP_DIR)/route.sha256: flow/top_clock.tcl flow/top_loop.tcl
+# The tile branches and delay chains are set again on a trial global route,
+# and the route stage starts from that database and measures the path-metric
+# wires on its own global routes.
+$(TOP_DIR)/balance.sha256: $(TOP_DIR)/cts.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_balance.tcl flow/top_clock.tcl \
+  constraints/$(TOP).func.sdc FORCE
+	$(stamp)
+
+$(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.sha256
+	$(call run_stage,$(TOP),balance,$(OPENROAD) flow/top_balance.tcl)
+
+$(TOP_DIR)/route.sha256: $(TOP_DIR)/balance.odb flow/top_clock.tcl flow/top_loop.tcl
