@@ -297,14 +297,15 @@ The tile's ``pm`` port delays are derived from this table once the tile's clock
 tree is built, by adding its measured insertion delay on both sides. Until then
 they are the table's figures against an ideal clock. The constraints do this by
 counting every port delay from the mean clock arrival at the tile's registers.
-The routed tile of run tile-route-3 has this insertion delay, from the clock pin
+The routed tile of run tile-route-6 has this insertion delay, from the clock pin
 to the register clock pins, as its timing views give it:
 
 ======  ===============  ===============
 corner  earliest (ps)    latest (ps)
 ======  ===============  ===============
-SS      186 (rise)       225 (rise)
-FF      112 (rise)       136 (rise)
+SS      184 (rise)       228 (rise)
+TT      138 (rise)       170 (rise)
+FF      111 (rise)       138 (rise)
 ======  ===============  ===============
 
 Both sides of a loop edge carry the same tree, so it cancels on the loop, and

@@ -2,8 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` is written by the sign-off command itself
-(``signoff run signoff/npml_tile.toml -D build=build/next --record`` on run
-tile-route-5); the command compares later runs with it.
+(``signoff run signoff/npml_tile.toml --record`` on run tile-route-6); the
+command compares later runs with it.
 
 Every figure is at SS with the 5% derate and 35 ps of setup uncertainty, in
 ``func``, with ideal clocks and estimated parasitics unless a record says
@@ -157,6 +157,17 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 3,341
      - ``tile-routing.rst``; slack alone fails
+   * - tile-route-6
+     - 7ac5b04
+     - npml_tile
+     - GDS, views, full sign-off (PASS)
+     - +7.5 (sign-off)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 3,342
+     - ``tile-routing.rst``; SIGNOFF PASS
    * - top-route-1
      - 1eeb93f
      - ashfall_npml

@@ -167,3 +167,40 @@ misses its output budget at SS by 2.0 ps (2 of 62 outputs), and the path from
 ``pm_in_2[10]`` to ``pm_out[10]`` misses hold at FF by 0.95 ps. This is the
 tile that the flow builds today; the top of this pass still uses
 tile-route-3.
+
+tile-route-6
+------------
+
+The flow of commit ``7ac5b04`` on a new build folder, 8 threads. Repair now
+aims 10 ps past zero at setup (``setup_margin``), since tile-route-5 met its
+budgets in the flow and then missed by 2.0 ps at sign-off. Stage times: global
+placement 249 s, detailed placement 103 s, clock tree 160 s, global and
+detailed route 2,343 s (0 violations), extraction 39 s.
+
+The extracted routing met both checks before any ECO:
+
+.. code-block:: text
+
+   before the ECO: setup 7.5 ps, hold 2.6 ps
+   no ECO: routed database meets setup and hold
+
+The ECO stage stopped at that point on a ``return`` outside a procedure, which
+no earlier run had reached; it now ends the session there. The full sign-off
+run passed every group (``signoff run signoff/npml_tile.toml --record``):
+
+.. code-block:: text
+
+   setup_slack_ns=0.007461  hold_slack_ns=0.003162  clock_skew_ns=0.033
+   drc_violations=0  power_mw=3.559  ir_drop_pct=0.067  utilisation_pct=67.2
+   cell_area_um2=3341.6  wire_length_um=89981
+   SIGNOFF PASS npml_tile: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. The views of this run are the ones
+that top-route-4 is built on. The tile's clock tree inserts 184.5 to 227.6 ps
+at SS, as its SS view gives it.
+
+.. image:: img/npml_tile_route.png
+   :width: 60%
+
+*Run tile-route-6, M4 and M5 with the cell outlines.*
