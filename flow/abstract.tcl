@@ -41,6 +41,68 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
+
+# DERATED CONSTRAINTS
+# write_timing_model leaves the SDC's timing derates out, so its setup and hold
+# constraints are those of nominal delays: on pm_in at SS they read 38 ps
+# easier than the derated paths inside, which the top's derate cannot restore,
+# since constraints are not derated. Each constraint is replaced by the derated
+# figure of the worst path from its port and edge, with the port's delay and
+# the uncertainty at zero, so the top adds only its own uncertainty.
+set_clock_uncertainty 0 [all_clocks]
+set constrained [dict create]
+foreach port [all_inputs -no_clocks] {
+  set_input_delay 0 -clock clk $port
+}
+set period [get_property [get_clocks clk] period]
+proc derated_constraint {port edge check} {
+  global period
+  set paths [find_timing_paths -${edge}_from [get_ports $port] \
+    -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
+  if {![llength $paths]} {
+    return ""
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  return [expr {$check eq "setup" ? $period - $slack : -$slack}]
+}
+set handle [open $build/abstract/${design}_$corner.lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set patched 0
+set unmatched {}
+set port ""
+set check ""
+set edge ""
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port $name
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
+    set check $kind
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> direction]} {
+    set edge $direction
+  } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([-0-9.e]+)("\);)} $line -> head value tail]} {
+    set derated [derated_constraint $port $edge $check]
+    if {$derated eq ""} {
+      lappend unmatched "$port $edge $check"
+    } else {
+      set line [format "%s%.5f%s" $head $derated $tail]
+      incr patched
+    }
+    set edge ""
+  }
+  lappend output $line
+}
+if {[llength $unmatched]} {
+  error "no derated path for [llength $unmatched] constraints, first [lrange $unmatched 0 3]"
+}
+set handle [open $build/abstract/${design}_$corner.lib w]
+puts -nonewline $handle [join $output "\n"]
+close $handle
+puts "derated constraints: $patched"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
 }
