@@ -308,6 +308,11 @@ TT      138 (rise)       170 (rise)
 FF      111 (rise)       138 (rise)
 ======  ===============  ===============
 
+The tile's timing views carry the setup and hold constraints of its inputs
+with the derate of the tile's constraints, since the timing model writer
+leaves derates out. Without that the top read each ``pm_in`` constraint about
+38 ps easier at SS than the paths inside the tile.
+
 Both sides of a loop edge carry the same tree, so it cancels on the loop, and
 the H-tree's spread between tile clock pins is what remains. Hold on the loop needs no
 repair, and the top never puts hold cells on a ``pm`` net.
@@ -432,10 +437,15 @@ off before the top's tree is built and hung on the register tree after it, each
 on a buffer of its own beside the leaf buffer of the nearest register, so that
 no register's leaf net carries an SRAM.
 
-The H-tree has three levels of BUFx12: a feeder beside the clock port, a root
-at the centre of the 16 pins, and one buffer at the centre of each quadrant,
-which drives its four tiles. The branches of a level are equal in length. The
-tree builder then makes the top's register trees of both clocks without the
+The H-tree is built of BUFx12: a feeder beside the clock port, a root at the
+centre of the 16 pins, one buffer at the centre of each quadrant, and one
+buffer for each tile beside its quadrant's buffer. The branches of a level are
+equal in length, and each branch is a two-pin net from a buffer of its own at
+the branch point, because the router makes a net with several sinks a Steiner
+tree whose shared trunk reaches the sinks at different times. The branches
+still take different layers, so the tile branches are set again on a trial
+global route, with BUFx2 stages ahead of the tiles that arrive early. The
+tree builder makes the top's register trees of both clocks without the
 tiles. The tiles' flops sit behind the tile's own tree, whose insertion delay
 the tile's timing view gives as its clock-tree path. Delay chains of BUFx2 at
 the root of the core register tree bring the top's registers to the tiles'

@@ -171,3 +171,59 @@ What the next run changes
   compare logic rather than beside its output pins.
 * The tile of this pass is tile-route-3; the top is to take the views of the
   tile that the flow now builds.
+
+top-route-4
+-----------
+
+Commit ``b3218d5`` on the views of run tile-route-6, 6 threads, with the
+fixes that top-route-3 called for: the tree balanced on global routes, the
+SRAM clock pins on buffers of their own, M4 keep-outs along the SRAMs' edges,
+and repair aiming 30 ps past zero at setup.
+
+Clock tree on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first global route of the same H-tree (one buffer a quadrant driving four
+tiles) spread the 16 tile clock pins from 362 to 414 ps, against 2.2 ps on
+placement parasitics. Within the north-west quadrant, tiles 9 and 10 arrived at
+363 ps and tiles 6 and 4 at 408 and 414 ps: the router makes the quadrant's
+net one Steiner tree, and the far pair hangs on its trunk. Every branch is now
+a two-pin net from a buffer of its own at the branch point. With that, a trial
+global route still read 40.8 ps, now between quadrants (the north-east tiles
+near 366 ps, the north-west ones near 340 ps), since the branches take
+different layers. The balance stage (``flow/top_balance.tcl``) routes the
+placed tree once, adds BUFx2 stages ahead of the early tiles' buffers and sets
+the delay chains, and the route stage starts from its database:
+
+.. code-block:: text
+
+   tile clock pins 331.4 to 372.2 ps (spread 40.8), tile flops at 553.3, top clk registers at 609.4, axi registers at 590.5
+   tile clock pins: 16 delay stages of 23.3 ps, latest 372.2 ps
+   core clock: registers at 609.4 ps against 576.6, stages of 23.3 ps, clk_delay 2 to 1, htree_delay 0 to 0
+   (route stage, after repair)
+   tile clock pins 361.2 to 376.3 ps (spread 15.1), tile flops at 572.8, top clk registers at 588.5, axi registers at 590.5
+
+Editing clock nets and then repairing in one session stopped twice on
+``EST-0104 inconsistent parasitics state``, once inside an incremental global
+route and once after a second full one, so the balance is a stage of its own.
+
+Loop wires and the tile's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair on global routes reached a worst setup slack of 31.1 ps on the tile's
+views and added 737 hold buffers (through-bus outputs first). The path-metric
+wires on global routes still ran up to 438.1 ps (tile 14 to tile 9, against
+the 250 ps of the loop budget), yet the loop met on the views, since the
+tile's ``pm_in`` constraints leave the rest. Taking one loop path apart showed
+why the first pass met on the views and missed on flat timing: the view gave
+``pm_in_3[4]`` a setup constraint of 389.7 ps, while the tile's own derated
+path, with the port's delay at zero, needs 427.7 ps (591.1 ps to the
+``pm_obs`` copy register against a capture clock at 188.1 ps, plus 24.7 ps of
+setup). Dividing out the 5% derates gives 389.7 ps exactly, so
+``write_timing_model`` leaves the SDC's derates out, and the top cannot
+derate a constraint. That is the 30 ps between the first pass's hierarchical
+and flat loop slacks. The views now carry the derated constraints
+(``flow/abstract.tcl``); at SS the setup constraints of ``pm_in`` grew by
+about 38 ps and the hold constraints by about 19 ps. This run placed and
+routed on the old views, with 30 ps of repair margin standing in, and its
+ECO and sign-off read the new ones.

@@ -32,8 +32,8 @@ commit that carries this README.
 | bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `f074db5` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `f074db5` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (tile 100% and 95%) | `signoff` mutants, CI run at `f074db5` |
-| tile setup at SS, hold at FF | met at 800 MHz | -2.0 ps and -0.95 ps (sign-off); +0.2 and +8.9 ps before the output buffers | tile-route-5 `3fca6d8`, tile-route-4 `1eeb93f` and `d9fd9fa` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: every group passes but slack, which is on the pending list | tile-route-5 `3fca6d8` |
+| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-6 `7ac5b04` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 groups pass, figures recorded in `runs/signoff.csv`) | tile-route-6 `7ac5b04` |
 | cross-tile loop | meets setup at 800 MHz | flat timing: -29.7 ps at SS, +474.7 ps at FF; hold +111.6 / +51.3 ps | top-route-3 `28e9d00` |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup -29.7 ps (SS), hold -30.4 ps (SS) and -1.6 ps (FF) | top-route-3 `28e9d00` |
 | core-clock skew, all registers | at most 100 ps | 119.7 ps at SS, 77.4 ps at FF (flat, with SPEF) | top-route-3 `28e9d00` |
