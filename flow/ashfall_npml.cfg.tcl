@@ -95,6 +95,10 @@ set cts_macro_clock_pins {fakeram7_256x34/clk fakeram7_256x32/clk}
 # Flat timing of the first pass read the loop 30 ps worse than the top did on
 # the tile's views, so repair at the top aims that far past zero.
 set setup_margin 30
+# The ECO reroutes every net it touches, so on the routed top it aims only
+# just past zero.
+set eco_setup_margin 5
+set eco_hold_margin 5
 set hold_margin 10
 
 # LOOP

@@ -38,9 +38,12 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# A level may name smaller margins for the ECO than for placement and routing.
+set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup
+repair_timing -hold -hold_margin $eco_hold
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
