@@ -217,12 +217,14 @@ lappend sram_report {*}[stack_srams $decision_srams $centres $decision_x R0]
 
 # The sign-off deck wants 40 nm between M4 ends on one track and counts an
 # SRAM's M4 obstruction as metal, but the router keeps only the technology
-# LEF's 24 nm from it. An M4 obstruction 40 nm wide along both upright edges
-# of each SRAM keeps wire ends off, open on the tracks of its pins.
+# LEF's 24 nm from it. An M4 blockage 16 nm wide along both upright edges of
+# each SRAM, open on the tracks of its pins, moves wire ends out to 40 nm. A
+# blockage 25 nm wide or more counts as wide metal, which wants 72 nm from the
+# pins' own wires beside it (910 M4 spacing violations in top-route-4).
 proc sram_edge_keepout {inst} {
   global block
   set layer [[ord::get_db_tech] findLayer M4]
-  set depth [dbu 0.040]
+  set depth [dbu 0.016]
   set spacing [dbu 0.024]
   set box [$inst getBBox]
   foreach edge [list [$box xMin] [$box xMax]] {

@@ -5,6 +5,20 @@ Runs
 (``signoff run signoff/npml_tile.toml --record`` on run tile-route-6); the
 command compares later runs with it.
 
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit ``cafccf2`` (the last commit that
+touched ``rtl/``). The runs of the first full pass called for no RTL change:
+the loop miss of top-route-3 came from the tile's timing views and the top's
+clock tree, and the review cases S1 to S5 held on the design as it stands.
+Line and branch coverage is 100% and 100% in the tile and 98.6% and 97.2% at
+the top, and CI runs coverage at both levels. From here on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+
+Table of runs
+-------------
+
 Every figure is at SS with the 5% derate and 35 ps of setup uncertainty, in
 ``func``, with ideal clocks and estimated parasitics unless a record says
 otherwise. Hold, overflow and DRC are empty until a run reaches the clock tree

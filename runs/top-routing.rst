@@ -227,3 +227,25 @@ and flat loop slacks. The views now carry the derated constraints
 about 38 ps and the hold constraints by about 19 ps. This run placed and
 routed on the old views, with 30 ps of repair margin standing in, and its
 ECO and sign-off read the new ones.
+
+Detailed routing with 40 nm keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route of this run was stopped after its first optimization
+pass (84 minutes). It had come down from 5,023 to 1,287 violations, but 910 of
+them were M4 spacing and did not move (925 after the first pass):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     V6
+   Metal Spacing        2      6     51      0    910      0      8      0      0
+
+The M4 keep-outs along the SRAM edges were 40 nm wide. The technology LEF
+counts M4 of 25 nm or wider as wide metal, which needs 72 nm from its
+neighbours, and the wires into the SRAM pins run 24 nm beside the keep-out's
+segments. The keep-outs are now 16 nm wide, which with the router's 24 nm
+still holds wire ends 40 nm from the SRAM's obstruction. The route was started
+again from the balanced database with the narrow keep-outs (6 threads), and
+once more with no keep-outs at all (8 threads, in a separate folder) in case
+the narrow ones also fail, and both now read the tile views with derated
+constraints.

@@ -30,7 +30,7 @@ commit that carries this README.
 |---|---|---|---|
 | throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, CI run at `f074db5` |
 | bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `f074db5` |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `f074db5` |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `b3218d5` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (tile 100% and 95%) | `signoff` mutants, CI run at `f074db5` |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-6 `7ac5b04` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 groups pass, figures recorded in `runs/signoff.csv`) | tile-route-6 `7ac5b04` |
