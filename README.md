@@ -13,36 +13,40 @@ It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
 *The routed top (438.75 x 351.0 um, M6 and M7 shown): the 4 x 4 tile array,
 the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
-top-route-3; the routed tile of run tile-route-3 is in
+top-route-3; the routed tile of run tile-route-6 is in
 `runs/img/npml_tile_route.png`.*
 
-The design is **not signed off**. Both levels have been taken to GDS once and
-judged by the sign-off command; the misses are listed in `signoff/pending` and
-below. Figures come from the runs and commits named in each row, whose
-records are in `runs/`. The figures of top-route-3 come from its finishing
-stage as run again at `008fb76`, which renames nets that shared an instance's
-name; its DRC is from the run before. The flow and documents are those of the
-commit that carries this README.
+The design is **not signed off**. The tile passes its sign-off run (SIGNOFF
+PASS, run tile-route-6). The top has been taken to GDS once, on an older tile
+(run top-route-3), and judged by the sign-off command; its misses are listed in
+`signoff/pending` and below. The top's second pass (run top-route-4) is built
+on tile-route-6 with the clock and view fixes that top-route-3 called for, and
+had not finished detailed routing when this README was written, so no figure
+below comes from it unless its row says so. Figures come from the runs and
+commits named in each row, whose records are in `runs/`. The figures of
+top-route-3 come from its finishing stage as run again at `008fb76`; its DRC is
+from the run before. The flow and documents are those of the commit that
+carries this README.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, CI run at `f074db5` |
-| bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `f074db5` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, CI run at `b3218d5` |
+| bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `b3218d5` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `b3218d5` |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels (tile 100% and 95%) | `signoff` mutants, CI run at `f074db5` |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `b3218d5` |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-6 `7ac5b04` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 groups pass, figures recorded in `runs/signoff.csv`) | tile-route-6 `7ac5b04` |
 | cross-tile loop | meets setup at 800 MHz | flat timing: -29.7 ps at SS, +474.7 ps at FF; hold +111.6 / +51.3 ps | top-route-3 `28e9d00` |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup -29.7 ps (SS), hold -30.4 ps (SS) and -1.6 ps (FF) | top-route-3 `28e9d00` |
 | core-clock skew, all registers | at most 100 ps | 119.7 ps at SS, 77.4 ps at FF (flat, with SPEF) | top-route-3 `28e9d00` |
 | skew between tile clock pins | 30 ps | 2.4 ps (H-tree, placement parasitics) | top-route-3 `28e9d00` |
-| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.56% from the bumps of the specification (sign-off) | tile-route-4 `1eeb93f`, top-route-3 `28e9d00` |
+| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.56% from the bumps of the specification (sign-off) | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
 | SLVT share | at most 28% of all cells | 5.5% of 424,824 logic cells (16 tiles and the top) | tile-route-3 `ebe7368`, top-route-3 `28e9d00` |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-3 `ebe7368` and 4 `1eeb93f`, top-route-3 `28e9d00` |
-| DRC | no class of error beyond a stock block's | tile 0; top 136 M4 spacing markers beside the set SRAMs' pins | tile-route-4 `1eeb93f`, top-route-3 `28e9d00` |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | tile-route-3 `ebe7368`, top-route-3 `28e9d00` |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
+| DRC | no class of error beyond a stock block's | tile 0; top 136 M4 spacing markers beside the set SRAMs' pins | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
 | four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state`, `ed45991` |
 | tile starting utilization | 58% | 57.2% core, 67% routed | tile-route-3 `ebe7368` |
 | die aspect, channels | 1.25, at most 12 um | 1.2500; 11.664 and 11.88 um | top floorplan `50de029` |
@@ -60,23 +64,30 @@ SLVT share and the floorplan check. Each of these checks has a target that
 shows it fail on a bad input (`scan-sim-broken`, `four-state-broken`,
 `flat-timing-broken`, and a low limit for the SLVT share).
 
+RTL freeze is declared: the RTL is frozen at its state of commit `cafccf2`,
+and an RTL change from here on needs a reason from a report, a review or a
+failing test (`runs/runs.rst`). The second review's cases S1 to S5 each have a
+directed check that passes on the design and fails with the case's fix removed
+(`doc/design_review.rst`).
+
 Open:
 
-* The cross-tile loop misses by 29.7 ps at SS on flat timing (tile 14 to
-  tile 9), and the whole design misses hold by 30.4 ps at SS. The skew over all
-  registers is 119.7 ps against 100 ps. The top's tree was balanced on
-  placement parasitics, which overstated the H-tree; see
-  `runs/top-routing.rst`.
-* The top of this pass was built on tile-route-3, whose sign-off run missed
-  setup by 1.2 ps and had the scan enable and port buffer misses that the flow
-  has fixed since. The top has not yet been rebuilt on the current tile.
-* The top's full sign-off run fails on hold (-30.4 ps at SS, clock to AXI
-  clock), one clock-pin slew, the older tile's scan enable slew, 136 M4
-  spacing markers where routes leave the mirrored set SRAMs' pins, and the
-  tile's own result. Every open row is in `signoff/pending`.
-* RTL freeze is not declared: the loop and the `pm_obs` copy may call for an
-  RTL change, so the freeze waits for the next pass.
-* `runs/signoff.csv` holds the tile's figures (run tile-route-5, recorded
+* The top's second pass (top-route-4) is not finished. Its clock tree was set
+  on global routes: the tile clock pins spread 15.1 ps there, against 51.5 ps
+  with one net a quadrant, and the top's registers sit 15.7 ps after the
+  middle of the tiles' flops. Its first detailed route was stopped on 910 M4
+  spacing violations that the 40 nm SRAM keep-outs caused; it runs again with
+  16 nm keep-outs (`runs/top-routing.rst`).
+* The tile's timing views had setup and hold constraints without the 5%
+  derate (38 ps easier than the tile's own paths on `pm_in` at SS). That is
+  why top-route-3 met the loop on the views and missed it by 29.7 ps on flat
+  timing. The views now carry the derated constraints; flat timing of
+  top-route-4 has not been run.
+* The figures of top-route-3 stand in `signoff/pending` until the second pass
+  is judged: hold -30.4 ps at SS (clock to AXI clock), one clock-pin slew, the
+  older tile's scan enable slew, 136 M4 spacing markers beside the set SRAMs'
+  pins, flat setup, hold, loop (-29.7 ps) and skew (119.7 ps against 100 ps).
+* `runs/signoff.csv` holds the tile's figures (run tile-route-6, recorded
   with `--record`); the top's are not recorded yet.
 
 Weaknesses that the own checks leave: the scan simulation is zero-delay and
@@ -101,7 +112,9 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `f074db5` with an empty HOME it passed in 16.6 minutes.
+of commit `b3218d5` with an empty HOME it passed in 32.1 minutes, on a machine
+that was also routing the top and signing off the tile; on an idle machine
+`f074db5` took 16.6 minutes.
 
 `make -k signoff` rebuilds both levels to GDS with their views, runs the
 sign-off command on each and then the own checks (`own-checks`). Other
