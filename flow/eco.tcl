@@ -65,7 +65,8 @@ foreach inst $locked {
 }
 
 # Nets of new and resized cells lose their wires, so the router rebuilds them.
-set touched 0
+# A net that repair split already lost its wire, and is counted all the same.
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
@@ -73,14 +74,18 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
-puts "ECO: rerouting $touched nets"
-if {!$touched} {
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: rerouting [dict size $touched] nets"
+if {![dict size $touched]} {
   puts $status "ECO made no change, routed database kept"
   close $status
   exit 0
