@@ -249,3 +249,38 @@ again from the balanced database with the narrow keep-outs (6 threads), and
 once more with no keep-outs at all (8 threads, in a separate folder) in case
 the narrow ones also fail, and both now read the tile views with derated
 constraints.
+
+Detailed routing with 16 nm keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both routes reached 0 violations. With the narrow keep-outs (6 threads, the
+flow's count) M4 spacing after the first pass fell from 925 to 16, and the
+router took 75.7 minutes:
+
+.. code-block:: text
+
+   pass         violations   minutes
+   initial      4,109        36.4
+   1st          327          36.3
+   2nd          147          1.9
+   3rd          1            1.0
+   4th          0            0.0
+
+The route without keep-outs (8 threads) took 61.0 minutes to 0 violations;
+it served only as a fallback and was not taken further. The route stage read a
+worst setup slack of 31.1 ps on global-route parasitics, and 59% of the core
+is cells.
+
+Extraction and ECO
+~~~~~~~~~~~~~~~~~~
+
+On the extracted routing the top met setup by 1.5 ps and missed hold by
+18.5 ps, on 15 endpoints from the core clock into the AXI registers
+(``u_axi_regs.snapshot``). The two clocks come from two ports through trees of
+their own, so no part of their paths is common, and the 5% derate on each tree
+of nearly 600 ps opens about 60 ps between them. The first try of the ECO
+inserted 17 hold buffers and then reported no net to reroute: repair had
+already taken the wires of the nets that it split, and the ECO counted only
+nets that still had wires, so it kept the routed database with its misses (the
+same happened silently in top-route-3). It now counts every net of a new or
+resized cell.
