@@ -215,3 +215,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - \-
      - ``top-routing.rst``; loop -29.7 ps, skew 119.7 ps
+   * - top-route-4
+     - d0f2486
+     - ashfall_npml
+     - detailed route, extraction (ECO running)
+     - -20.4 (flat, SS)
+     - -150.9 (flat, SS)
+     - -18.5 (flat, SS)
+     - 0
+     - \-
+     - \-
+     - ``top-routing.rst``; loop +33.8 ps, skew 129.7 ps

@@ -284,3 +284,30 @@ already taken the wires of the nets that it split, and the ECO counted only
 nets that still had wires, so it kept the routed database with its misses (the
 same happened silently in top-route-3). It now counts every net of a new or
 resized cell.
+
+Flat timing before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database went through the finishing stage in a folder of its own,
+and ``make flat-timing`` read it with tile-route-6, both with SPEF:
+
+=============  ==========  ==========  ==============  ============  ==========
+mode, corner   setup (ps)  hold (ps)   loop setup      loop hold     skew (ps)
+=============  ==========  ==========  ==============  ============  ==========
+func, SS       -20.4       -18.5       +33.8           +141.1        129.7
+func, FF       +125.9      -5.3        +499.7          +75.3         \\-
+shift, SS      +3,836.9    -18.5       \\-              \\-            \\-
+shift, FF      +4,412.9    -5.3        \\-              \\-            \\-
+=============  ==========  ==========  ==============  ============  ==========
+
+The loop now meets: its worst edge is again tile 14 to tile 9, at +33.8 ps,
+against -29.7 ps in top-route-3. The setup misses run from tile 12's
+``pm_obs`` register into the first stage of the best-state search (10
+endpoints, worst ``u_best_state.quarter_index[6]``), which the top's own
+timing on the tile's views read as met. The views' output arcs leave the derate
+to the top, as their constraints did before, so they are the next thing to
+check against the tile's own paths. The SS hold misses are the clock-to-AXI
+paths that the ECO repairs. Skew grew to 129.7 ps: the top's own register tree
+reaches the through-bus north stage at 458.1 ps and the tiles' flops run to
+597.5 ps, so the tree's spread, not the balance of its mean, now sets the
+skew.

@@ -17,16 +17,14 @@ top-route-3; the routed tile of run tile-route-6 is in
 `runs/img/npml_tile_route.png`.*
 
 The design is **not signed off**. The tile passes its sign-off run (SIGNOFF
-PASS, run tile-route-6). The top has been taken to GDS once, on an older tile
-(run top-route-3), and judged by the sign-off command; its misses are listed in
-`signoff/pending` and below. The top's second pass (run top-route-4) is built
-on tile-route-6 with the clock and view fixes that top-route-3 called for, and
-had not finished detailed routing when this README was written, so no figure
-below comes from it unless its row says so. Figures come from the runs and
-commits named in each row, whose records are in `runs/`. The figures of
-top-route-3 come from its finishing stage as run again at `008fb76`; its DRC is
-from the run before. The flow and documents are those of the commit that
-carries this README.
+PASS, run tile-route-6). The top has been through the sign-off command once,
+on an older tile (run top-route-3), and its misses stand in `signoff/pending`.
+The top's second pass (run top-route-4) is built on tile-route-6 with the
+clock and view fixes that top-route-3 called for. It routed with no violation,
+and flat timing was run on it before its ECO; the ECO and its sign-off run had
+not finished when this README was written. Figures come from the runs and
+commits named in each row, whose records are in `runs/`. The flow and
+documents are those of the commit that carries this README.
 
 ## Targets and results
 
@@ -38,10 +36,10 @@ carries this README.
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `b3218d5` |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-6 `7ac5b04` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 groups pass, figures recorded in `runs/signoff.csv`) | tile-route-6 `7ac5b04` |
-| cross-tile loop | meets setup at 800 MHz | flat timing: -29.7 ps at SS, +474.7 ps at FF; hold +111.6 / +51.3 ps | top-route-3 `28e9d00` |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup -29.7 ps (SS), hold -30.4 ps (SS) and -1.6 ps (FF) | top-route-3 `28e9d00` |
-| core-clock skew, all registers | at most 100 ps | 119.7 ps at SS, 77.4 ps at FF (flat, with SPEF) | top-route-3 `28e9d00` |
-| skew between tile clock pins | 30 ps | 2.4 ps (H-tree, placement parasitics) | top-route-3 `28e9d00` |
+| cross-tile loop | meets setup at 800 MHz | flat timing: +33.8 ps at SS, +499.7 ps at FF; hold +141.1 / +75.3 ps | top-route-4 `d0f2486`, before its ECO |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup -20.4 ps (SS), hold -18.5 ps (SS) and -5.3 ps (FF) | top-route-4 `d0f2486`, before its ECO |
+| core-clock skew, all registers | at most 100 ps | 129.7 ps at SS (flat, with SPEF) | top-route-4 `d0f2486`, before its ECO |
+| skew between tile clock pins | 30 ps | 15.1 ps on global routes (51.5 ps with one net a quadrant) | top-route-4 `d0f2486` |
 | static IR drop | 1% tile, 2% top | tile 0.07%, top 1.56% from the bumps of the specification (sign-off) | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
 | SLVT share | at most 28% of all cells | 5.5% of 424,824 logic cells (16 tiles and the top) | tile-route-3 `ebe7368`, top-route-3 `28e9d00` |
 | routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-6 `7ac5b04`, top-route-3 `28e9d00` |
@@ -72,21 +70,27 @@ directed check that passes on the design and fails with the case's fix removed
 
 Open:
 
-* The top's second pass (top-route-4) is not finished. Its clock tree was set
-  on global routes: the tile clock pins spread 15.1 ps there, against 51.5 ps
-  with one net a quadrant, and the top's registers sit 15.7 ps after the
-  middle of the tiles' flops. Its first detailed route was stopped on 910 M4
-  spacing violations that the 40 nm SRAM keep-outs caused; it runs again with
-  16 nm keep-outs (`runs/top-routing.rst`).
+* The top's second pass (top-route-4) has no sign-off run yet. Its routed
+  database met setup by 1.5 ps and missed hold by 18.5 ps at SS on its
+  extraction (core clock into the AXI registers); its ECO, which now counts
+  the nets that repair split, was rerouting 36 nets when this README was
+  written.
+* Flat timing of top-route-4 before its ECO: the loop meets (+33.8 ps at SS),
+  but setup misses by 20.4 ps at SS from tile 12's `pm_obs` into the
+  best-state search, which the top's own timing on the tile's views read as
+  met, and hold misses by 5.3 ps at FF. Skew over all registers is 129.7 ps
+  against 100 ps: the top's register tree reaches its through-bus stage at
+  458 ps and the tiles' flops run to 598 ps.
 * The tile's timing views had setup and hold constraints without the 5%
   derate (38 ps easier than the tile's own paths on `pm_in` at SS). That is
-  why top-route-3 met the loop on the views and missed it by 29.7 ps on flat
-  timing. The views now carry the derated constraints; flat timing of
-  top-route-4 has not been run.
-* The figures of top-route-3 stand in `signoff/pending` until the second pass
-  is judged: hold -30.4 ps at SS (clock to AXI clock), one clock-pin slew, the
-  older tile's scan enable slew, 136 M4 spacing markers beside the set SRAMs'
-  pins, flat setup, hold, loop (-29.7 ps) and skew (119.7 ps against 100 ps).
+  why top-route-3 met the loop on the views and missed it on flat timing. The
+  views now carry the derated constraints. The outputs' delays rely on the
+  top's derate, which the `pm_obs` miss above calls into question.
+* The sign-off figures of top-route-3 stand in `signoff/pending` until the
+  second pass is judged: hold -30.4 ps at SS, one clock-pin slew, the older
+  tile's scan enable slew and 136 M4 spacing markers beside the set SRAMs'
+  pins. Top-route-4 has 16 nm M4 keep-outs along the SRAM edges for the
+  latter, not yet checked by the DRC deck.
 * `runs/signoff.csv` holds the tile's figures (run tile-route-6, recorded
   with `--record`); the top's are not recorded yet.
 
