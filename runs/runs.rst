@@ -218,7 +218,7 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
    * - top-route-4
      - d0f2486
      - ashfall_npml
-     - detailed route, extraction (ECO running)
+     - detailed route, extraction (ECO stopped)
      - -20.4 (flat, SS)
      - -150.9 (flat, SS)
      - -18.5 (flat, SS)

@@ -311,3 +311,9 @@ paths that the ECO repairs. Skew grew to 129.7 ps: the top's own register tree
 reaches the through-bus north stage at 458.1 ps and the tiles' flops run to
 597.5 ps, so the tree's spread, not the balance of its mean, now sets the
 skew.
+
+The ECO with the corrected count inserted 17 hold buffers and began to reroute
+their 36 nets. Its detailed route went through the whole die at the pace of a
+first routing pass (70% after 25 minutes, 50 violations), and it was stopped
+unfinished, so top-route-4 has no finished database and no sign-off run. The
+routed database before the ECO is the one that flat timing read.

@@ -21,8 +21,8 @@ PASS, run tile-route-6). The top has been through the sign-off command once,
 on an older tile (run top-route-3), and its misses stand in `signoff/pending`.
 The top's second pass (run top-route-4) is built on tile-route-6 with the
 clock and view fixes that top-route-3 called for. It routed with no violation,
-and flat timing was run on it before its ECO; the ECO and its sign-off run had
-not finished when this README was written. Figures come from the runs and
+and flat timing was run on it before its ECO. Its ECO was stopped
+unfinished, and it has had no sign-off run. Figures come from the runs and
 commits named in each row, whose records are in `runs/`. The flow and
 documents are those of the commit that carries this README.
 
@@ -73,8 +73,8 @@ Open:
 * The top's second pass (top-route-4) has no sign-off run yet. Its routed
   database met setup by 1.5 ps and missed hold by 18.5 ps at SS on its
   extraction (core clock into the AXI registers); its ECO, which now counts
-  the nets that repair split, was rerouting 36 nets when this README was
-  written.
+  the nets that repair split, inserted 17 hold buffers and was stopped while
+  rerouting their 36 nets, unfinished.
 * Flat timing of top-route-4 before its ECO: the loop meets (+33.8 ps at SS),
   but setup misses by 20.4 ps at SS from tile 12's `pm_obs` into the
   best-state search, which the top's own timing on the tile's views read as
