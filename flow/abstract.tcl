@@ -50,7 +50,6 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/abs
 # figure of the worst path from its port and edge, with the port's delay and
 # the uncertainty at zero, so the top adds only its own uncertainty.
 set_clock_uncertainty 0 [all_clocks]
-set constrained [dict create]
 foreach port [all_inputs -no_clocks] {
   set_input_delay 0 -clock clk $port
 }

@@ -1,7 +1,10 @@
 source flow/common.tcl
 
+# The top starts from the tree that the balance stage set on a trial global
+# route (flow/top_balance.tcl).
+set top_level [info exists tile_master]
 set ::clock_tree_built 1
-load_design $build/[expr {[info exists tile_master] ? "balance" : "cts"}].odb
+load_design $build/[expr {$top_level ? "balance" : "cts"}].odb
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -10,8 +13,6 @@ set_global_routing_layer_adjustment $route_layer_min-$route_layer_max 0.25
 global_route -guide_file $build/route.guide -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
-# The top's tree was set again on a trial global route (flow/top_balance.tcl).
-set top_level [info exists tile_master]
 if {$top_level} {
   source flow/top_clock.tcl
   lassign [tile_insertion $build/lib/${tile_master}_[lindex $corners 0].lib] tile_earliest tile_latest tile_offset
