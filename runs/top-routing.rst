@@ -317,3 +317,9 @@ their 36 nets. Its detailed route went through the whole die at the pace of a
 first routing pass (70% after 25 minutes, 50 violations), and it was stopped
 unfinished, so top-route-4 has no finished database and no sign-off run. The
 routed database before the ECO is the one that flat timing read.
+
+.. image:: img/ashfall_npml_route4.png
+   :width: 80%
+
+*Run top-route-4 as routed, before its ECO: M6 and M7 with the cell and macro
+outlines.*
