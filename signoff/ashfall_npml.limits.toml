@@ -60,3 +60,10 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: sixteen 73.44 x 72.36 um tiles at 58% starting
+# utilization, channels under 12 um, the edge strips and width to height 1.25
+# give a 438.75 x 351.0 um die (154,001 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 154100

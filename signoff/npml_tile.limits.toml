@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the tile's cells at 58% starting utilization give a
+# 73.44 x 72.36 um outline (5,314 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 5320
