@@ -31,9 +31,23 @@ set handle [open $view_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
 
+# CLOCK TRANSITION
+# The view's clock port takes the transition that the top's tree delivers at
+# the tile clock pins, so that the tile's own tree reads as late as it is in
+# the top. Mean of the sixteen pins (rise) on extraction of run top-route-4,
+# one session a corner: SS 78.6 ps (58.5 to 111.2), TT 74.5 (54.2 to 106.8),
+# FF 73.3 (52.5 to 105.6). A level with no entry keeps an ideal clock edge.
+set view_clock_transition {npml_tile {clk {SS 78.6 TT 74.5 FF 73.3}}}
+
 set ::clock_tree_built 1
 read_db $build/final.odb
 read_sdc $view_sdc
+if {[dict exists $view_clock_transition $design]} {
+  dict for {port transitions} [dict get $view_clock_transition $design] {
+    set_input_transition [dict get $transitions $corner] [get_ports $port]
+    puts "clock transition of $port at $corner: [dict get $transitions $corner] ps"
+  }
+}
 set_rc
 read_spef $build/final.spef
 set_propagated_clock [all_clocks]
