@@ -110,13 +110,8 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 set hold_margin 10
 
-# PATHS FROM THE TILES
-# Flat timing of top-route-4 after its ECO read the path from tile 12's
-# pm_obs[2] into the best-state search at -5.2 ps, where the top read +16.8 ps
-# on the tile's view (the view has no clock input slew). Paths from tile
-# outputs keep this much slack on the views (flow/top_vt.tcl), and the top
-# finishes from that stage.
-set tile_output_allowance 40.0
+# FINISH
+# The top finishes from the SLVT stage on paths from the tiles (flow/top_vt.tcl).
 set finish_from vt
 
 # LOOP

@@ -34,6 +34,12 @@ if {![llength $tile_outputs]} {
   error "no output pin of $tile_master found"
 }
 set setup_corner [lindex $corners 0]
+
+# Flat timing of top-route-4 after its ECO read the path from tile 12's
+# pm_obs[2] into the best-state search at -5.2 ps, where the top read +16.8 ps
+# on the tile's view, which then had no clock input slew.
+set tile_output_allowance 40.0
+
 proc tile_paths {} {
   global tile_outputs tile_output_allowance setup_corner
   return [find_timing_paths -through $tile_outputs -path_delay max -corner $setup_corner \
