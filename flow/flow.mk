@@ -182,14 +182,20 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call abstract_rules,$(level))))
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC of a finished level, with its LEF and a Liberty
-# view a corner, gathered under views/.
-VIEWS_FILES = final.gds final.v final.spef final.sdc
+# GDS, netlist and SPEF of a finished level, its LEF, a Liberty view a corner
+# and an SDC a mode written on the finished netlist, gathered under views/.
+VIEWS_FILES = final.gds final.v final.spef
+VIEWS_MODES = func shift
 
 views-%: finish-% abstract-%
 	@mkdir -p $(BUILD)/$*/views
 	@for name in $(VIEWS_FILES); do cp $(BUILD)/$*/$$name $(BUILD)/$*/views/$*.$${name#final.}; done
 	@cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib $(BUILD)/$*/views/
+	@for mode in $(VIEWS_MODES); do \
+	  LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(call level_threads,$*) CORNERS=SS SDC_FUNC=constraints/$*.$$mode.sdc \
+	    VIEW_SDC=$(BUILD)/$*/views/$*.$$mode.sdc $(OPENROAD) flow/view_sdc.tcl > $(BUILD)/$*/reports/view_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$*/reports/view_sdc_$$mode.log; exit 1; }; \
+	done
 	@ls $(BUILD)/$*/views
 
 # CHECKS
