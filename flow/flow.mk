@@ -188,6 +188,7 @@ VIEWS_FILES = final.gds final.v final.spef
 VIEWS_MODES = func shift
 
 views-%: finish-% abstract-%
+	@rm -rf $(BUILD)/$*/views
 	@mkdir -p $(BUILD)/$*/views
 	@for name in $(VIEWS_FILES); do cp $(BUILD)/$*/$$name $(BUILD)/$*/views/$*.$${name#final.}; done
 	@cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib $(BUILD)/$*/views/

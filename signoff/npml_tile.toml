@@ -65,3 +65,18 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# HAND-OFF VIEWS
+# The committed views (make views-npml_tile, copied to views/npml_tile/) are
+# those of the build just judged.
+[[rebuilt]]
+committed = "views/npml_tile/npml_tile.lef"
+built = "$build/npml_tile/views/npml_tile.lef"
+
+[[rebuilt]]
+committed = "views/npml_tile/npml_tile_*.lib"
+built = "$build/npml_tile/views/npml_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/npml_tile/npml_tile.*.sdc"
+built = "$build/npml_tile/views/npml_tile.*.sdc"
