@@ -452,8 +452,47 @@ draw their VSS and VDD pins as M4 strips across the macro, each supply at a
 0.768 um pitch, ending 48 nm inside the pin edge, and their signal pins as
 24 nm stubs at that edge on a 0.528 um pitch. Where a pin's track meets a strip, the two ends are
 24 nm apart against the 40 nm that the deck asks for (``rd_out[16]`` of the lo
-set SRAM at y = 186.2 um is one). The shapes come from the abstracts, which the
-GDS carries because the SRAMs have no layout, so no routing change can remove
-them. The same class of marker stood in top-route-3 (136 at x = 34.8 um in
-the windows of that run), where it was taken for wire ends. The 16 nm
-keep-outs along the SRAM edges stay, since they cost nothing.
+set SRAM at y = 186.2 um is one). The same class of marker stood in
+top-route-3 (136 at x = 34.8 um in the windows of that run), where it was
+taken for wire ends. The 16 nm keep-outs along the SRAM edges stay, since
+they cost nothing.
+
+This record first put the markers down to the kit's abstracts, and that was
+wrong. They came from our stream. ``flow/def2gds.py`` read the DEF with
+KLayout's ``macro_resolution_mode = 1``, which draws every macro's LEF
+geometry, so the SRAM cells carried their abstracts' pins and supply strips
+as drawn metal, and the deck checked them as layout. The sign-off command
+takes a macro with no GDS of its own as a black box: it checks our wires
+against its LEF pins, and not the abstract's pins against each other. The
+same mode had also drawn each standard cell's LEF pins and outline on top of
+its GDS, and reading the tile's GDS after the kit's added every standard cell
+a second time.
+
+Stream with the SRAMs empty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream now uses mode 2, which draws no LEF geometry (commit
+``c19041b``). Each macro cell is filled from the first GDS that holds it, and
+the SRAM cells stay empty for the memory layouts to be merged at assembly.
+Streamed so, every one of the 143 standard cells in the tile equals the
+kit's, the tile's own shapes are unchanged (214,428), and the top cell of
+top-route-4 holds the same 210,325 shapes as before. Both levels were then
+checked on the new GDS, each with its own ``--out``:
+
+=====================  =========================  ==========================
+run                    tile-route-6, restreamed   top-route-4, restreamed
+=====================  =========================  ==========================
+command                ``--only drc,lvs -j 4``    ``--only drc,lvs --seed 2 -j 5``
+windows                36 of 64                   317 of 1,584
+judged markers         0                          0
+stock-rule markers     13,763 in 11 rules         148,666 in 16 rules
+DRC time               804 s                      5,588 s
+LVS                    pass (76 s)                pass (628 s)
+=====================  =========================  ==========================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5588 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_256x34
+           note: the deck ran on 317 of the die's 1584 windows; --seed draws others
+           note: 148666 markers lie in 16 rules that stock blocks break too, and are not judged
