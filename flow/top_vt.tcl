@@ -1,13 +1,13 @@
 source flow/common.tcl
 
 # SLVT ON PATHS FROM THE TILES
-# The tile's timing view states each output's clock-to-output without the
-# input slew that the top's H-tree delivers to the tile's clock pin, so the
-# top reads every path from a tile output earlier than flat timing does. On
-# the routed and extracted top, each such path whose slack on the views is
-# below tile_output_allowance gets its cells swapped to the SLVT flavour of
-# the same cell, slowest stage first. Flavours share their layout apart from
-# the implant, so the routing stands as it is.
+# The tile's timing view carries one clock transition for all sixteen tiles,
+# while the top's tree gives each tile clock pin its own, so some paths from
+# tile outputs read early on the views. On the routed and extracted top, each
+# such path whose slack on the views is below tile_output_allowance gets its
+# cells swapped to the SLVT flavour of the same cell, slowest stage first.
+# Flavours share their layout apart from the implant, so the routing stands as
+# it is.
 # Extraction drops the router's patches from the database in memory, so this
 # session only chooses the cells and writes them to vt_swaps.tcl, and
 # flow/top_vt_apply.tcl swaps them in a fresh copy of the ECO's database.
@@ -35,10 +35,11 @@ if {![llength $tile_outputs]} {
 }
 set setup_corner [lindex $corners 0]
 
-# Flat timing of top-route-4 after its ECO read the path from tile 12's
-# pm_obs[2] into the best-state search at -5.2 ps, where the top read +16.8 ps
-# on the tile's view, which then had no clock input slew.
-set tile_output_allowance 40.0
+# On top-route-4 with the views of today, setup slack through a tile output
+# read at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs
+# 7.6, dec_out 10.0), where views without the clock transition read up to
+# 27.9 ps easier (make view-compare).
+set tile_output_allowance 15.0
 
 proc tile_paths {} {
   global tile_outputs tile_output_allowance setup_corner

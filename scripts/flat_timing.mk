@@ -8,7 +8,7 @@ FLAT_TOP_STAGE ?= final
 FLAT_TILE_STAGE ?= final
 FLAT_NO_SPEF ?=
 FLAT_MODES = func shift
-FLAT_CORNERS = SS FF
+FLAT_CORNERS = SS TT FF
 FLAT_OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
 FLAT_STA ?= sta -no_init -exit
 
@@ -68,11 +68,12 @@ FLAT_SPEFS = $(FLAT_TOP_VIEW).spef $(FLAT_TILE_VIEW).spef
 endif
 FLAT_INPUTS = $(FLAT_NETLISTS) $(if $(FLAT_NO_SPEF),,$(FLAT_SPEFS))
 
-# flat_session SCRIPT,MODE,CORNER,REPORT,SPEFS: the command line of one sta
-# session, which logs beside its report and adds its runtime to the run's list
+# flat_session SCRIPT,MODE,CORNER,REPORT,SPEFS,NETLISTS,SETTINGS: the command
+# line of one sta session, which logs beside its report and adds its runtime to
+# the run's list
 flat_session = start=$$(date +%s); \
-  FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_NO_SPEF=$(if $(5),,$(FLAT_NO_SPEF)) \
-  FLAT_TOP_SPEF=$(word 1,$(or $(5),$(FLAT_SPEFS))) FLAT_TILE_SPEF=$(word 2,$(or $(5),$(FLAT_SPEFS))) \
+  FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(or $(6),$(FLAT_NETLISTS))" FLAT_NO_SPEF=$(if $(5),,$(FLAT_NO_SPEF)) \
+  FLAT_TOP_SPEF=$(word 1,$(or $(5),$(FLAT_SPEFS))) FLAT_TILE_SPEF=$(word 2,$(or $(5),$(FLAT_SPEFS))) $(7) \
   FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) $(FLAT_STA) scripts/$(1) > $(basename $(4)).log 2>&1; \
   status=$$?; echo "$(notdir $(basename $(4))) $$(( $$(date +%s) - start )) s exit $$status" >> $(dir $(4))runtime.txt; \
   exit $$status
@@ -104,7 +105,9 @@ flat-timing: $(FLAT_INPUTS)
 
 # BAD INPUTS
 # Each case must be refused. The tile's SPEF keeps only its first 100 nets, as
-# a file cut short would, and a finished report loses its last lines.
+# a file cut short would, a finished report loses its last lines, the TT
+# report of func is missing from the run's list, and a copy of it loses its
+# LOOP_HOLD line.
 FLAT_BROKEN = $(FLAT_DIR)/broken
 FLAT_BROKEN_SPEF = $(FLAT_BROKEN)/$(notdir $(lastword $(FLAT_SPEFS)))
 FLAT_BROKEN_SPEFS = $(filter-out $(lastword $(FLAT_SPEFS)),$(FLAT_SPEFS)) $(FLAT_BROKEN_SPEF)
@@ -122,8 +125,84 @@ flat-timing-broken: $(FLAT_NETLISTS) $(FLAT_SPEFS) $(FLAT_BROKEN_SPEF)
 	@$(call flat_refused,FLAT_SUMMARY=$(FLAT_BROKEN)/summary.cut.txt FLAT_REPORTS=$(FLAT_BROKEN)/timing.cut.txt \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BROKEN)/summary.cut.log 2>&1,report cut short)
 	@cat $(FLAT_BROKEN)/summary.cut.txt
+	@$(call flat_refused,FLAT_SUMMARY=$(FLAT_BROKEN)/summary.missing.txt \
+	  FLAT_REPORTS="$(subst $(FLAT_RUN)/timing.func.TT.txt,$(FLAT_BROKEN)/absent/timing.func.TT.txt,$(FLAT_REPORTS))" \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BROKEN)/summary.missing.log 2>&1,TT report missing)
+	@grep -v "verdict=PASS" $(FLAT_BROKEN)/summary.missing.txt
+	@grep -v "^LOOP_HOLD" $(FLAT_RUN)/timing.func.TT.txt > $(FLAT_BROKEN)/timing.no_loop_hold.txt
+	@$(call flat_refused,FLAT_SUMMARY=$(FLAT_BROKEN)/summary.section.txt FLAT_REPORTS=$(FLAT_BROKEN)/timing.no_loop_hold.txt \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_BROKEN)/summary.section.log 2>&1,TT report without its LOOP_HOLD line)
+	@cat $(FLAT_BROKEN)/summary.section.txt
 	@$(call flat_refused,($(call flat_session,flat_timing.tcl,func,SS,$(FLAT_BROKEN)/timing.cut_spef.txt,$(FLAT_BROKEN_SPEFS))),timing with the tile SPEF cut short)
 	@$(call flat_refused,($(call flat_session,clock_skew.tcl,func,SS,$(FLAT_BROKEN)/skew.cut_spef.txt,$(FLAT_BROKEN_SPEFS))),skew with the tile SPEF cut short)
 	@grep -h "^ERROR\|^PARASITICS\|verdict=" $(FLAT_BROKEN)/timing.cut_spef.log $(FLAT_BROKEN)/skew.cut_spef.log
 
 .PHONY: flat-timing flat-timing-broken
+
+# VIEW AGAINST FLAT
+# Slack through every tile output pin of each class, timed once on the flat
+# design and once with the tiles on their timing views, as the top's own
+# stages and the sign-off command time it. Both sides read this run's SPEF of
+# the top. VIEW_DIR names the set of views, and the table goes into the run
+# folder under its name.
+VIEW_DIR ?= $(BUILD)/npml_tile/abstract
+VIEW_TAG ?= $(notdir $(VIEW_DIR))
+VIEW_CLASSES ?= pm_out pm_obs dec_out set_out
+VIEW_MODES ?= func
+VIEW_CORNERS ?= $(FLAT_CORNERS)
+VIEW_RUN = $(FLAT_RUN)/view_compare.$(VIEW_TAG)
+VIEW_TABLE = $(FLAT_RUN)/view_compare.$(VIEW_TAG).txt
+VIEW_REPORTS = $(foreach side,view flat,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_RUN)/pins.$(side).$(mode).$(corner).txt)))
+# The views are named by absolute path for the reason the databases are.
+view_liberty = $(abspath $(VIEW_DIR))/npml_tile_$(1).lib
+view_field = $(word $(2),$(subst ., ,$(notdir $(1))))
+
+# view_session REPORT[,CLASSES,LIBERTY]: a session of either side, named by its report
+view_session = $(if $(filter view,$(call view_field,$(1),2)),\
+  $(call flat_session,view_compare.tcl,$(call view_field,$(1),3),$(call view_field,$(1),4),$(1),$(FLAT_TOP_VIEW).spef,$(FLAT_TOP_VIEW).v,\
+    VIEW_CLASSES="$(or $(2),$(VIEW_CLASSES))" FLAT_TILE_LIBERTY=$(or $(3),$(call view_liberty,$(call view_field,$(1),4)))),\
+  $(call flat_session,view_compare.tcl,$(call view_field,$(1),3),$(call view_field,$(1),4),$(1),$(FLAT_SPEFS),,\
+    VIEW_CLASSES="$(or $(2),$(VIEW_CLASSES))"))
+
+# view_table TABLE,VIEW REPORTS[,CLASSES]
+view_table = VIEW_TABLE=$(1) VIEW_REPORTS="$(2)" VIEW_CLASSES="$(or $(3),$(VIEW_CLASSES))" \
+  $(FLAT_STA) scripts/view_compare.tcl > $(basename $(1)).log 2>&1
+
+view-compare: $(FLAT_NETLISTS) $(FLAT_SPEFS) $(foreach corner,$(VIEW_CORNERS),$(call view_liberty,$(corner)))
+	@if [ "$(FLAT_DESIGN)" = npml_tile ]; then echo "view against flat: the top only"; exit 1; fi
+	@mkdir -p $(VIEW_RUN)
+	@rm -f $(VIEW_RUN)/runtime.txt $(VIEW_REPORTS) $(VIEW_TABLE)
+	@printf '%s\n' $(foreach report,$(VIEW_REPORTS),'$(call view_session,$(report))') > $(VIEW_RUN)/sessions.sh
+	@echo "view against flat: $(words $(VIEW_REPORTS)) sessions, $(FLAT_JOBS) at once, in $(VIEW_RUN)"
+	@xargs -d '\n' -n 1 -P $(FLAT_JOBS) sh -c < $(VIEW_RUN)/sessions.sh; \
+	sessions=$$?; \
+	cat $(VIEW_RUN)/runtime.txt; \
+	$(call view_table,$(VIEW_TABLE),$(filter $(VIEW_RUN)/pins.view.%,$(VIEW_REPORTS))); \
+	table=$$?; \
+	cat $(VIEW_TABLE); \
+	if [ $$table -ne 0 ] || [ $$sessions -ne 0 ]; then echo "view against flat failed, see $(VIEW_RUN)"; exit 1; fi
+
+# BAD INPUTS OF THE COMPARISON
+# Each case must be refused: the SS view cut to half its length, a class that
+# matches no tile pin, and a finished view report that loses its last lines.
+# The table pairs each broken view report with the flat report of the run.
+VIEW_BROKEN = $(FLAT_BROKEN)/view_compare
+VIEW_BROKEN_LIBERTY = $(VIEW_BROKEN)/npml_tile_SS.lib
+
+view-compare-broken: $(FLAT_NETLISTS) $(FLAT_SPEFS) $(call view_liberty,SS)
+	@test -f $(VIEW_RUN)/pins.flat.func.SS.txt -a -f $(VIEW_RUN)/pins.view.func.SS.txt || (echo "view against flat: run view-compare first"; exit 1)
+	@mkdir -p $(VIEW_BROKEN)/cut_view $(VIEW_BROKEN)/no_class $(VIEW_BROKEN)/cut_report
+	@rm -f $(VIEW_BROKEN)/*/runtime.txt
+	@head -c $$(( $$(stat -c %s $(call view_liberty,SS)) / 2 )) $(call view_liberty,SS) > $(VIEW_BROKEN_LIBERTY)
+	@for case in cut_view no_class cut_report; do cp $(VIEW_RUN)/pins.flat.func.SS.txt $(VIEW_BROKEN)/$$case/; done
+	@$(call flat_refused,($(call view_session,$(VIEW_BROKEN)/cut_view/pins.view.func.SS.txt,,$(abspath $(VIEW_BROKEN_LIBERTY)))),session on the SS view cut short)
+	@$(call flat_refused,$(call view_table,$(VIEW_BROKEN)/cut_view/table.txt,$(VIEW_BROKEN)/cut_view/pins.view.func.SS.txt),table with the SS view cut short)
+	@grep "^ERROR" $(VIEW_BROKEN)/cut_view/table.txt
+	@$(call flat_refused,($(call view_session,$(VIEW_BROKEN)/no_class/pins.view.func.SS.txt,pm_outs)),session on a class named pm_outs)
+	@$(call flat_refused,$(call view_table,$(VIEW_BROKEN)/no_class/table.txt,$(VIEW_BROKEN)/no_class/pins.view.func.SS.txt,pm_outs),table of a class named pm_outs)
+	@grep "^ERROR" $(VIEW_BROKEN)/no_class/table.txt
+	@head -n -2 $(VIEW_RUN)/pins.view.func.SS.txt > $(VIEW_BROKEN)/cut_report/pins.view.func.SS.txt
+	@$(call flat_refused,$(call view_table,$(VIEW_BROKEN)/cut_report/table.txt,$(VIEW_BROKEN)/cut_report/pins.view.func.SS.txt),table with a view report cut short)
+	@grep "^ERROR" $(VIEW_BROKEN)/cut_report/table.txt
+
+.PHONY: view-compare view-compare-broken

@@ -8,7 +8,7 @@ proc setting {name {default ""}} {
 # REPORT READING
 # A report is judged from its own lines, so that a session which stopped
 # early, or a report cut short afterwards, can never pass.
-set report_keys {FLAT LINK PARASITICS CLOCKS SETUP HOLD LOOP_SETUP LOOP_HOLD SKEW EARLIEST LATEST END}
+set report_keys {FLAT VIEW LINK PARASITICS CLOCKS SETUP HOLD LOOP_SETUP LOOP_HOLD SKEW EARLIEST LATEST END}
 
 proc read_report {file} {
   global report_keys
@@ -44,7 +44,7 @@ proc read_report {file} {
   foreach name {kind design mode corner parasitics} {
     dict set fields $name [set $name]
   }
-  if {$kind ni {timing skew} || $parasitics ni {spef none}} {
+  if {$kind ni {timing skew compare} || $parasitics ni {spef none}} {
     dict lappend fields problems "header not understood: [dict get $fields FLAT]"
   }
 
@@ -58,7 +58,7 @@ proc read_report {file} {
     if {$design ne "npml_tile"} {
       lappend required LOOP_SETUP {slack edges} LOOP_HOLD {slack edges}
     }
-  } else {
+  } elseif {$kind eq "skew"} {
     lappend required SKEW {registers srams late early nominal limit} EARLIEST {arrival} LATEST {arrival}
   }
   foreach {key names} $required {
@@ -122,8 +122,10 @@ proc judge {fields} {
         set verdict FAIL
       }
     }
-  } else {
+  } elseif {[dict get $fields kind] eq "skew"} {
     set verdict [expr {[dict get $fields SKEW.late] > [dict get $fields SKEW.limit] ? "FAIL" : "PASS"}]
+  } else {
+    set verdict PASS
   }
   if {[dict exists $fields parasitics] && [dict get $fields parasitics] eq "none"} {
     set verdict DEV-$verdict
@@ -155,6 +157,11 @@ proc summary_line {fields} {
 
 proc exit_status {verdict} {
   return [expr {[string match *PASS $verdict] ? 0 : [string match *FAIL $verdict] ? 1 : 2}]
+}
+
+# A script that only reads reports stops here.
+if {[info exists flat_procs_only]} {
+  return
 }
 
 # SUMMARY OF FINISHED SESSIONS
@@ -192,8 +199,9 @@ set corner [setting FLAT_CORNER SS]
 set netlists [setting FLAT_NETLISTS]
 set top_spef [setting FLAT_TOP_SPEF]
 set tile_spef [setting FLAT_TILE_SPEF]
+set tile_liberty [setting FLAT_TILE_LIBERTY]   ;# the tile's timing view in place of its netlist
 set no_spef [expr {[setting FLAT_NO_SPEF 0] ni {0 ""}}]
-set kind [expr {[info exists flat_load_only] ? "skew" : "timing"}]
+set kind [expr {[info exists flat_kind] ? $flat_kind : [info exists flat_load_only] ? "skew" : "timing"}]
 set report_file [setting FLAT_REPORT build/flat_timing/$kind.$mode.$corner.txt]
 set paths_file [file rootname $report_file].paths
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
@@ -230,6 +238,9 @@ note "FLAT $kind $design $mode $corner [expr {$no_spef ? "none" : "spef"}]"
 if {$no_spef} {
   note "NOTE development run without SPEF and with ideal clocks, not sign-off"
 }
+if {$tile_liberty ne ""} {
+  note "VIEW tile $tile_liberty"
+}
 
 # LIBRARIES
 # One corner a session, because with several loaded the delays of one leak
@@ -244,6 +255,9 @@ foreach tag {LVT RVT SLVT} {
 set sram_masters {fakeram7_256x34 fakeram7_256x32}
 foreach sram $sram_masters {
   lappend libraries $platform/lib/NLDM/$sram.lib
+}
+if {$tile_liberty ne ""} {
+  lappend libraries $tile_liberty
 }
 
 # The kit's views repeat two known faults: timing groups on output ports, and
@@ -291,9 +305,9 @@ note "LINK cells [llength [get_cells -hierarchical -quiet -filter {is_hierarchic
 
 # PARASITICS
 # The top's SPEF holds the nets between the tiles and ends at their pins. The
-# tile's own SPEF is read again for every placed copy, under its path. A name
-# that the SPEF and the netlist do not share is only a warning in OpenSTA, so
-# the warnings are counted.
+# tile's own SPEF is read again for every placed copy, under its path, unless
+# the tiles are timed on their view. A name that the SPEF and the netlist do
+# not share is only a warning in OpenSTA, so the warnings are counted.
 proc read_parasitics {file args} {
   global paths
   if {![file readable $file]} {
@@ -315,7 +329,7 @@ proc read_parasitics {file args} {
 if {!$no_spef} {
   set warnings [read_parasitics $top_spef]
   note "SPEF top $top_spef"
-  if {[llength $tiles]} {
+  if {[llength $tiles] && $tile_liberty eq ""} {
     foreach tile $tiles {
       incr warnings [read_parasitics $tile_spef -path $tile]
     }
