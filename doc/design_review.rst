@@ -1,16 +1,16 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and were given only the requirements and the
-plan. They worked concrete cases through it by hand and with small calculations
-on the kit's Liberty, LEF and RC figures. No flow was run for the review. A
-second reading of the plan later added cases S1 to S5, and the first runs of
-the reference model found M1, which changed the adaptation rule. That change
-was reviewed again in the same way, which added V1 to V7. The table keeps each
-fault with its failing case, the fix now in ``doc/plan.rst`` and
-``doc/interface.rst``, and the bench run or flow run that covers it. The
-status of each covering test is in the README.
+Before any design work, the plan was checked against the requirements by
+independent readings of the two documents. Each reading was given only the
+requirements and the plan, and worked concrete cases through the plan by hand
+and with small calculations on the kit's Liberty, LEF and RC figures. No flow
+was run for them. A second reading of the plan later added cases S1 to S5, and
+the first runs of the reference model found M1, which changed the adaptation
+rule. That change had another reading of the same kind, which added V1 to V7.
+The table keeps each fault with its failing case, the fix now in
+``doc/plan.rst`` and ``doc/interface.rst``, and the bench run or flow run that
+covers it. The status of each covering test is in the README.
 
 Severity is S (serious: wrong results or a missed target) or M (minor).
 
@@ -67,8 +67,9 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - S
      - Loop budget between register clock pins with ideal clocks; pm port
        delays derived after the tile's clock tree.
-     - tile placement timing at SS; flat loop slack at every corner (run
-       top-route-3: -29.7 ps at SS, open)
+     - tile placement timing at SS; flat loop slack at every corner (flat
+       timing of run top-route-4, finished: setup +51.9 ps at SS and
+       +498.3 ps at FF, hold +157.5 ps at SS and +84.5 ps at FF)
    * - R7
      - One set chain per eight states touches only diagonally and needs a
        2-pitch hop.

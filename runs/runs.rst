@@ -182,6 +182,17 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 3,342
      - ``tile-routing.rst``; SIGNOFF PASS
+   * - tile-route-7
+     - aff62c6
+     - npml_tile
+     - GDS, views, full sign-off (PASS)
+     - +7.5 (sign-off)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 3,342
+     - ``tile-routing.rst``; tile-route-6 rebuilt, new stream and views
    * - top-route-1
      - 1eeb93f
      - ashfall_npml

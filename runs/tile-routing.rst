@@ -204,3 +204,39 @@ at SS, as its SS view gives it.
    :width: 60%
 
 *Run tile-route-6, M4 and M5 with the cell outlines.*
+
+tile-route-7
+------------
+
+The flow of commit ``aff62c6`` on the build folder of tile-route-6, 8
+threads. The tile's stages up to placement had been overwritten by a run at
+another thread count, so the build reran from global placement. Its routed
+database is tile-route-6's: the finished DEF is byte for byte the same, and
+the extracted routing again read setup 7.5 ps and hold 2.6 ps before the ECO.
+Stage times: global placement 243 s, detailed placement 134 s, clock tree
+160 s, global and detailed route 45.6 min (0 violations).
+
+What changed is around the database:
+
+* The GDS now streams each cell from its own library alone (commit
+  ``c19041b``). Every one of the 143 standard cells equals the kit's, where
+  each had carried its LEF pins and outline on top of its GDS.
+* Each corner's timing view carries the clock transition that the top's tree
+  delivers at the tile clock pins (commit ``89fea9a``). At SS the clock tree
+  paths moved from 184.5 to 227.6 ps to 203.9 to 247.0 ps.
+* The views are committed under ``views/npml_tile`` and named under
+  ``[[rebuilt]]``, and the limits now hold the outline goal of 5,320 um2.
+
+The full sign-off run (``signoff run signoff/npml_tile.toml -j 4 --record``,
+91 minutes beside the top's build) passed every group, with the same figures
+as tile-route-6, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 5390 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: setup_slack_ns=0.007461 hold_slack_ns=0.003162 die_area_um2=5314.1
+     power_mw=3.5589 cell_area_um2=3341.6 wire_length_um=89981
+   SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna,
+   levels, faults, record

@@ -1,0 +1,524 @@
+Ashfall-NPML integration notes
+==============================
+
+``ashfall_npml`` is a hard block of 438.75 x 351.0 um on ASAP7. It holds the
+sixteen trellis tiles (``npml_tile``), six SRAMs and the top's own logic, runs
+its core on ``clk`` at 800 MHz and its AXI4-Lite port on ``axi_clk`` at
+400 MHz, and is fed from flip-chip bumps on its M9 straps. Its ports, registers
+and protocols are specified in *Ashfall-NPML interface*. These notes give what
+the SoC needs to place, clock, constrain, power, test and assemble it.
+
+Every figure names the run it comes from:
+
+* Run top-route-4 is the finished top (commit ``986a401``, after its ECO and
+  SLVT stage). Its sign-off run times the top on the tile's views.
+* Run tile-route-6 is the finished tile (commit ``7ac5b04``) with its sign-off
+  run.
+* Flat timing of top-route-4 times both finished levels flat, each with the
+  SPEF of its own extraction.
+
+The block is not signed off. The tile passes its sign-off run, and the top's
+sign-off run is open on DRC alone, with markers inside the SRAM outlines (see
+`SRAM cells to merge`_).
+
+Pins
+----
+
+Every signal pin touches the block's outline. The west edge carries the
+clocks, the resets, the samples, the AXI4-Lite port and scan, the east edge the
+decisions, and the south and north edges the through bus. M4 and M5 pins are
+24 nm wide and reach 84 nm into the block, and M6 and M7 pins are 32 nm wide and
+reach 69 nm.
+
+A row of the table holds the pins of one port on one edge and layer. Its place
+is the centre of the first and the last pin along the edge, y on the west and
+east edges and x on the south and north edges, in um from the block's lower
+left corner. A port whose pins lie apart on one edge takes a row for each
+group. The AXI inputs that the register file does not read (``s_axi_awaddr``
+and ``s_axi_araddr`` bits 1 and 0, both ``prot`` inputs and ``s_axi_wstrb``)
+sit at the north-west corner and may be tied.
+
+This table, the supply table and the SRAM table below are generated from the
+finished database of run top-route-4 and pasted unchanged. The command, from
+the project root, is::
+
+  PIN_DB=build/ashfall_npml/final.odb PIN_OUT=pin_table.rst \
+    openroad -exit -no_init scripts/pin_table.tcl
+
+.. Signal pins
+
+=====  ======================================  =========  ====  =====  =======  =======
+edge   port                                    direction  pins  layer  from     to
+=====  ======================================  =========  ====  =====  =======  =======
+west   scan_in[3]                              input      1     M6     70.800   70.800
+west   scan_out[3]                             output     1     M6     73.872   73.872
+west   scan_in[7:4]                            input      4     M4     87.468   87.756
+west   scan_en                                 input      1     M4     87.852   87.852
+west   scan_out[7:4]                           output     4     M4     87.948   88.236
+west   scan_in[2]                              input      1     M6     155.024  155.024
+west   scan_out[2]                             output     1     M6     158.096  158.096
+west   axi_clk                                 input      1     M6     174.352  174.352
+west   smp_data1[5:0]                          input      6     M6     174.480  176.528
+west   smp_start                               input      1     M6     174.608  174.608
+west   smp_data0[5:0]                          input      6     M6     174.736  176.144
+west   rst_n                                   input      1     M6     174.864  174.864
+west   smp_end                                 input      1     M6     174.992  174.992
+west   axi_rst_n                               input      1     M6     175.376  175.376
+west   smp_valid                               input      1     M6     175.504  175.504
+west   s_axi_rdata[13:9], [0]                  output     6     M4     192.972  199.980
+west   s_axi_rdata[31:14], [8:1]               output     26    M6     193.040  196.240
+west   s_axi_bvalid                            output     1     M4     193.452  193.452
+west   s_axi_bresp[1:0]                        output     2     M4     193.548  193.644
+west   s_axi_bready                            input      1     M4     193.740  193.740
+west   s_axi_awvalid                           input      1     M4     193.836  193.836
+west   s_axi_awready                           output     1     M4     193.932  193.932
+west   s_axi_awaddr[12:2]                      input      11    M4     194.028  194.988
+west   s_axi_arvalid                           input      1     M4     195.084  195.084
+west   s_axi_arready                           output     1     M4     195.180  195.180
+west   s_axi_araddr[12:2]                      input      11    M4     195.276  196.236
+west   s_axi_rready                            input      1     M4     196.332  196.332
+west   s_axi_rresp[1:0]                        output     2     M4     196.428  196.524
+west   s_axi_rvalid                            output     1     M4     196.620  196.620
+west   s_axi_wdata[31:0]                       input      32    M4     196.716  199.692
+west   s_axi_wready                            output     1     M4     199.788  199.788
+west   s_axi_wvalid                            input      1     M4     199.884  199.884
+west   clk                                     input      1     M4     210.348  210.348
+west   scan_in[1]                              input      1     M6     239.248  239.248
+west   scan_out[1]                             output     1     M6     242.320  242.320
+west   scan_in[0]                              input      1     M6     323.472  323.472
+west   scan_out[0]                             output     1     M6     326.544  326.544
+west   s_axi_wstrb[3:0]                        input      4     M4     348.588  348.876
+west   s_axi_awprot[2:0]                       input      3     M4     348.972  349.164
+west   s_axi_awaddr[1:0]                       input      2     M4     349.260  349.356
+west   s_axi_arprot[2:0]                       input      3     M4     349.452  349.644
+west   s_axi_araddr[1:0]                       input      2     M4     349.740  349.836
+east   dec_start                               output     1     M6     175.248  175.248
+east   dec_end                                 output     1     M6     175.376  175.376
+east   dec_valid                               output     1     M6     175.504  175.504
+east   dec_bits[1:0]                           output     2     M6     175.632  175.760
+south  thru_in_data[255:100], [38:10], [2:0]   input      188   M7     207.376  231.312
+south  thru_in_data[99:39], [9:3]              input      68    M5     216.108  222.636
+south  thru_in_valid                           input      1     M5     216.492  216.492
+north  thru_out_data[255:100], [38:10], [2:0]  output     188   M7     207.376  231.312
+north  thru_out_data[99:39], [9:3]             output     68    M5     216.108  222.636
+north  thru_out_valid                          output     1     M5     219.852  219.852
+=====  ======================================  =========  ====  =====  =======  =======
+
+Clocks
+------
+
+``clk`` and ``axi_clk`` are one synchronous pair. The SoC divides ``axi_clk``
+by two from the core clock and delivers both with their rising edges aligned
+at the block's pins, so every rising edge of ``axi_clk`` falls on a rising
+edge of ``clk``. The constraints create both clocks at their pins with rising
+edges at 0, put them in no clock group and time every path between them as
+synchronous over the 2.5 ns common period. Commands cross from the AXI side as
+pulses one ``axi_clk`` cycle long, results come back as levels held until the
+AXI side takes them, and status is read across directly, so no crossing has a
+synchronizer and none is excepted from timing.
+
+===========  ===========  ====================  =================  =====================
+clock        period (ns)  pin                   uncertainty (ps)   derate
+===========  ===========  ====================  =================  =====================
+``clk``      1.25         west, M4, y 210.348   35 setup, 8 hold   5%, 10% on SRAM cells
+``axi_clk``  2.5          west, M6, y 174.352   35 setup, 8 hold   5%, 10% on SRAM cells
+===========  ===========  ====================  =================  =====================
+
+The constraints take the two pins as exactly aligned. Any offset between them
+must fit in the 8 ps of hold uncertainty, and the thinnest crossing keeps
+5.1 ps of hold beyond that at SS (``read_data[18]`` to ``s_axi_rdata[18]``,
+``clk`` to ``axi_clk``, flat timing of top-route-4). An ``axi_clk`` that lags
+``clk`` at the pins eats that margin first.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The sign-off run of top-route-4 gives the clock arrival at each of the top's
+own registers, midway between its early and late arrival, with the tiles as
+views. Flat timing of top-route-4 gives the late arrival (with the 5% derate)
+at every register of both levels, tiles included. All figures are in ps from
+the edge at the clock pin.
+
+===========  ======  ======================================  =========================================
+clock        corner  top's own registers (sign-off)          every register of both levels (flat)
+===========  ======  ======================================  =========================================
+``clk``      SS      492.0 to 577.0, mean 508.1 (2,118)      523.5 to 613.5 (35,478)
+``clk``      TT      370.2 to 446.6, mean 383.9 (2,118)      not run
+``clk``      FF      300.3 to 373.8, mean 315.1 (2,118)      319.4 to 403.0 (35,478)
+``axi_clk``  SS      535.7 to 541.0, mean 538.2 (170)        not reported
+``axi_clk``  TT      385.1 to 390.3, mean 387.6 (170)        not run
+``axi_clk``  FF      296.6 to 301.8, mean 299.1 (170)        not reported
+===========  ======  ======================================  =========================================
+
+The flops of each tile spread over 35.8 ps at SS and 23.5 ps at FF (flat
+timing of top-route-4), and the sixteen tile clock pins lie between
+330.4 and 342.8 ps at SS on extraction (12.4 ps, run top-route-4). The six
+SRAM clock pins are fed from the register tree and arrive between 537.4 and
+592.8 ps at SS (flat timing of top-route-4), inside the registers' spread.
+
+Skew
+~~~~
+
+The specification limits the core-clock skew to 100 ps across every register
+of both levels. ``scripts/clock_skew.tcl`` measures it on the flat netlist of
+both finished levels with their SPEF. It takes the arrival of the launching
+edge at the clock pin of every ``clk`` register, with the late derate, and
+reports the spread from the earliest to the latest. SRAM clock pins are listed
+apart. The nominal figure is the same spread without the derate.
+
+======  =========  ===========  ==========  ===========================================
+corner  registers  skew (ps)    nominal     earliest and latest register
+======  =========  ===========  ==========  ===========================================
+SS      35,478     90.0         85.1        ``u_traceback.train_vector[0]`` 523.5,
+                                            ``u_best_state.gather_decisions[0]`` 613.5
+FF      35,478     83.5         78.3        ``u_thru_bus.south_data[189]`` 319.4,
+                                            ``u_tile_7/u_adapt.delta_p2_13[3]`` 403.0
+======  =========  ===========  ==========  ===========================================
+
+All figures are from flat timing of top-route-4. ``axi_clk`` has no skew
+limit of its own, and its 170 registers lie within 5.3 ps of each other at
+every corner (sign-off run of top-route-4).
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI port and register file.
+Both are active low and asynchronous at the pins, and each passes a two-flop
+synchronizer on its own clock. Every register inside resets synchronously, so
+both clocks must run while a reset is asserted. A reset pin must stay low for
+at least four cycles of its clock. At power-up both resets may be released in
+either order, because the AXI port takes no transfer until both domains are
+out of reset.
+
+========================  ==============================================================
+event                     latency
+========================  ==============================================================
+pin released              the domain is out of reset from the cycle that starts at the
+                          second rising edge that samples the pin high
+pin asserted              the domain is in reset from the cycle that starts at the
+                          second rising edge that samples the pin low
+core reset to the tiles   two more ``clk`` cycles, within the four cycles that a sample
+                          takes to reach the tiles
+first sample accepted     the one on the pins in the first cycle out of core reset
+========================  ==============================================================
+
+A core reset alone drops every step in flight, and no decision of a step from
+before it comes out after it. The ``dec_*`` outputs are 0 from the cycle after
+the core enters reset. The tiles' sets, the active zone, ERRORS and SECTORS
+return to their reset values, and after the reset only a new ``smp_start``
+opens a sector. The AXI register file keeps its contents, and a set-window
+access that waits for the core completes with SLVERR.
+
+An AXI reset alone drops any transfer under way without a response. TARGET
+returns to its reset value, which the detector takes at the next sector start,
+and the staging and snapshot registers clear. The detector, the set engine
+and the active zone go on undisturbed.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* Samples on the pins while the core is in reset are not accepted.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are gated by the
+  synchronized core reset, so the AXI port takes no address or data while the
+  core is in reset.
+* The AXI ready and valid outputs are 0 from the cycle after the AXI domain
+  enters reset, and the port takes a transfer again from the first cycle out
+  of it.
+* The through bus has no reset and passes data through either reset.
+
+The pin to first-stage paths are bounded to one period of their clock and
+have no hold check, since the second stage absorbs any sampling edge.
+
+Port budgets
+------------
+
+Every port delay counts from the clock at a reference register of the block,
+the one whose arrival is nearest the mean of the top's own registers of that
+clock (``u_best_state.delay_decisions[91]`` for ``clk`` and
+``u_axi_regs.staging[22]`` for ``axi_clk`` in run top-route-4). At the clock
+pin the SoC therefore sees each budget shifted by the mean insertion delay of
+the table above. A maximum input delay is the latest the SoC may deliver data
+to the pin, and a maximum output delay the part of the cycle that the SoC
+takes after the pin. Every minimum is 0, so inputs must hold until the
+reference register's clock edge.
+
+The budgets in use (``func``, with the scan enable at 0) are in ps.
+
+=======================================  ===========  =========  ==========
+ports                                    clock        input max  output max
+=======================================  ===========  =========  ==========
+``smp_*``                                ``clk``      500
+``dec_*``                                ``clk``                 560
+``thru_in_*``                            ``clk``      625
+``thru_out_*``                           ``clk``                 625
+``s_axi_*`` inputs                       ``axi_clk``  1,000
+``s_axi_*`` outputs                      ``axi_clk``             1,000
+``scan_in[6:0]`` and ``scan_out[6:0]``   ``clk``      625        625
+``scan_in[7]`` and ``scan_out[7]``       ``axi_clk``  1,250      1,250
+=======================================  ===========  =========  ==========
+
+In scan shift (``shift``, both clocks at 10 ns, scan enable at 1) every input
+and output takes 5,000 ps on its clock. The resets are bounded by a maximum
+delay from the pin to the synchronizer, 1,250 ps for ``rst_n`` and 2,500 ps for
+``axi_rst_n`` in use and 10,000 ps for both in shift. ``scan_en`` is a
+constant in each mode and is not timed.
+
+Both modes assume the same environment at the pins:
+
+* Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_R``.
+* Every output drives 3.0 fF.
+
+On these assumptions the sign-off run of top-route-4 met setup by 49.2 ps at SS
+and hold by 4.9 ps at SS and 1.8 ps at FF with the tiles as views, and flat
+timing of top-route-4 met setup by 20.4 ps at SS and 115.7 ps at FF and hold
+by 5.1 ps at SS and 3.1 ps at FF.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with its pins on the M9 straps of
+its mesh:
+
+.. Supply pins
+
+===  =====  ======  =====  ======  =======  =======  ================
+net  layer  straps  width  pitch   first x  last x   y
+===  =====  ======  =====  ======  =======  =======  ================
+VDD  M9     20      1.600  21.600  8.280    418.680  1.071 to 349.929
+VSS  M9     21      1.600  21.600  5.080    437.080  1.071 to 349.929
+===  =====  ======  =====  ======  =======  =======  ================
+
+The mesh carries power down to the tiles' M5 pins and the SRAMs' M4 pins. Its
+straps, from the top's configuration:
+
+=====  ==========  ==========  ============  ==========
+layer  direction   width (um)  spacing (um)  pitch (um)
+=====  ==========  ==========  ============  ==========
+M9     vertical    1.6         1.6           21.6
+M8     horizontal  1.6         1.6           21.6
+M7     vertical    0.544       0.544         10.8
+M6     horizontal  0.288       0.096         5.4
+M5     vertical    0.12        0.072         5.4
+=====  ==========  ==========  ============  ==========
+
+M1 and M2 carry the cell rails. M7 has no strap over the through-bus corridor,
+and the SRAMs take M5 straps of their own.
+
+Feed points
+~~~~~~~~~~~
+
+The IR analysis feeds each rail from flip-chip bumps on its M9 straps, as the
+specification places them. Each rail has a bump on every second strap of its
+own, 43.2 um apart in x, and every 43.2 um in y, and VSS is staggered from VDD
+by one strap pair in x and half a pitch in y. A bump is a 16 um pad, so it
+feeds its strap at its centre and 6 um either side along it. The points are
+generated from the top's grid by ``scripts/feed_points.tcl`` into
+``signoff/ashfall_npml.power.toml``, and the sign-off run of top-route-4 used
+these 240 points a rail.
+
+====  =====  =================================  ==================================  ======
+rail  bumps  bump centres in x (10 columns)     bump centres in y (8 rows)          points
+====  =====  =================================  ==================================  ======
+VDD   80     8.28 to 397.08, every 43.2         8.0 to 310.4, every 43.2            240
+VSS   80     26.68 to 415.48, every 43.2        29.6 to 332.0, every 43.2           240
+====  =====  =================================  ==================================  ======
+
+The drop figures below hold for bumps at these points. With fewer bumps or
+bumps placed otherwise, the IR analysis must be run again on the SoC's own
+feed points.
+
+IR drop
+~~~~~~~
+
+The 3% static drop allowed on each rail is shared, 2% at the top from the feed
+points to the tile pins and its own cells, and 1% inside a tile from its M5
+pins. The analysis is static with ideal supplies at the feed points and counts
+each SRAM at 2 mW.
+
+======  ====  =====  ===============  ================================================  ============
+level   rail  share  drop             worst place                                       run
+======  ====  =====  ===============  ================================================  ============
+top     VDD   2%     1.458%, 10.2 mV  ``clkbuf_1_1_0_clk_regs`` (222.372, 212.49)       top-route-4
+top     VSS   2%     1.214%, 8.5 mV   ``u_traceback.g_bank[1].u_ram.u_macro``           top-route-4
+tile    VDD   1%     0.067%, 0.47 mV  ``clkbuf_0_clk_regs`` (25.596, 49.95)             tile-route-6
+tile    VSS   1%     0.053%, 0.37 mV  ``delaybuf_1_clk`` (60.426, 45.36)                tile-route-6
+======  ====  =====  ===============  ================================================  ============
+
+Adding the worst VDD figures of both levels gives 1.53% against the 3%.
+
+Power by workload
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs give power at TT only, on the activity of the bench run
+``workload`` (7,790 ns, the ``sustain`` case of one 2,600-step sector at 2 bits
+per cycle, with random through-bus traffic). Activity comes from a simulation
+without cell delays, so glitch power is left out. SS and FF power were not
+run.
+
+============  ============  ========  ========  ========  =========  =========  ========
+level         run           total     tiles     SRAMs     own cells  clock      energy
+============  ============  ========  ========  ========  =========  =========  ========
+one tile      tile-route-6  3.56                          3.56       1.02       27.7 nJ
+whole block   top-route-4   93.11     56.94     25.71     10.46      3.31       725.4 nJ
+============  ============  ========  ========  ========  =========  =========  ========
+
+Power is in mW, and the clock column is the clock network's share as each
+report gives it. The sign-off run of the top counts each tile at the 3.559 mW
+of the tile's own run. Its SRAM share matches 13.71 mW from the SRAMs' Liberty
+views (the power check's instance report) plus the 2 mW a macro of the
+configuration. The SRAMs have typical views only, so their share is an
+estimate. Leakage is 0.80 mW at the top, 0.77 mW of it in the SRAMs, and
+0.034 mW in a tile.
+
+Layers, keep-outs and halo
+--------------------------
+
+The block uses every layer from M1 to M9 over its whole outline, so no track
+is left for SoC routing across it. SoC signals that must cross from south to
+north use the through bus. Above M9 the block draws nothing.
+
+=========  ==============================================================
+layer      use
+=========  ==============================================================
+M1, M2     cell rails, M2 also signal routing
+M2 to M7   top signal routing, M6 and M7 over the tiles
+M1 to M5   inside the tiles, with the tiles' power pins on M5
+M1 to M4   inside the SRAMs, with their pins and supply bars on M4
+M5 to M9   power straps, the M8 and M9 mesh across the whole block
+=========  ==============================================================
+
+Routed wire of run top-route-4 by layer, in um: M2 96,970, M3 182,113,
+M4 49,962, M5 64,047, M6 49,660, M7 23,125, none on M1, M8 or M9.
+
+Inside the block:
+
+* No cell row of the top lies within 2.16 um of a tile or an SRAM, and each
+  SRAM also has a placement blockage 2.16 um beyond its outline.
+* M4 blockages 16 nm wide run along both upright edges of each SRAM, open on
+  its pin tracks, so that the router keeps wire ends 40 nm from its outline.
+* The through-bus corridor on M7, 24.128 um wide from x 207.296 to 231.424 um,
+  has no power strap.
+
+Outside, the block asks for no halo. Its core sits 1.08 um inside the outline,
+and its M9 straps end 1.071 um short of the south and north edges. The SoC's
+shapes next to the edges were not checked against the block (see `What was
+not analysed`_).
+
+Through bus
+-----------
+
+256 data bits and a valid cross the block from the south edge to the north
+edge in two register stages, one in each edge strip. The route between them
+runs on M7 in a corridor over the tile array.
+
+================  ===================================================================
+property          value
+================  ===================================================================
+latency           data and valid on the pins in cycle ``c`` come out in cycle ``c + 2``
+reset             none, both resets leave the stages alone
+idle              ``thru_out_data`` holds its last value while the valid is low
+flush             two cycles with ``thru_in_valid`` low
+corridor          M7, x 207.296 to 231.424 um (24.128 um), from the floorplan of
+                  run top-route-4
+pins              south ``thru_in_*`` and north ``thru_out_*``, x 207.376 to
+                  231.312 um, on M5 and M7 (see the pin table)
+budgets           625 ps in and 625 ps out on ``clk``
+thinnest hold     +3.1 ps at FF (``u_thru_bus.south_data[44]`` to
+                  ``thru_out_data[64]``, flat timing of top-route-4)
+================  ===================================================================
+
+The data registers of each stage are clock-gated by the valid they belong to,
+and the valid registers run on the free clock. The stage registers are scan
+flops on the top's own chains, so the bus outputs toggle during scan shift.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 3 run through the tiles of array
+rows 0 to 3 (row 0 at the north), west to east, each tile's two chains in
+turn. Chains 4 to 6 hold the top's own ``clk`` registers and chain 7 its
+``axi_clk`` registers. No chain ends on the first stage of a reset
+synchronizer, and the SRAMs are on no chain. The block has no memory test
+logic.
+
+=====  ==================================  ===========  ======  =============
+chain  ports                               clock        length  polarity
+=====  ==================================  ===========  ======  =============
+0      ``scan_in[0]`` and ``scan_out[0]``  ``clk``      8,340   non-inverting
+1      ``scan_in[1]`` and ``scan_out[1]``  ``clk``      8,340   non-inverting
+2      ``scan_in[2]`` and ``scan_out[2]``  ``clk``      8,340   non-inverting
+3      ``scan_in[3]`` and ``scan_out[3]``  ``clk``      8,340   non-inverting
+4      ``scan_in[4]`` and ``scan_out[4]``  ``clk``      706     non-inverting
+5      ``scan_in[5]`` and ``scan_out[5]``  ``clk``      706     non-inverting
+6      ``scan_in[6]`` and ``scan_out[6]``  ``clk``      706     non-inverting
+7      ``scan_in[7]`` and ``scan_out[7]``  ``axi_clk``  170     non-inverting
+=====  ==================================  ===========  ======  =============
+
+The lengths are those of the scan shift simulation of top-route-4, which
+traced 35,648 scan flops, all on chains, and passed on every chain. A tile's
+chains are 1,042 and 1,043 flops long, and its second chain inverts
+(tile-route-6), so each of chains 0 to 3 passes four inversions.
+
+Test settings:
+
+* ``scan_en`` at 1 selects shift. It also drives the test enable of every
+  clock gate, so every gated register shifts.
+* Shift runs at 100 MHz on both clocks, with the edges aligned as in use.
+* ``rst_n`` and ``axi_rst_n`` are held high (inactive) during shift. The
+  simulation ran only that way.
+* There is no other test pin. Capture uses the functional paths with
+  ``scan_en`` at 0, which the ``func`` constraints time at 800 MHz and
+  400 MHz.
+* ``scan_en`` is a constant in both modes, so its change between shift and
+  capture is not timed and must settle while the clocks are quiet.
+* Every functional output toggles during shift, so the SoC must ignore the
+  decision, through-bus and AXI outputs while ``scan_en`` is high.
+
+SRAM cells to merge
+-------------------
+
+The six SRAMs are the kit's ``fakeram7_256x34`` (set store) and
+``fakeram7_256x32`` (decision banks) abstracts, for which the kit has no
+layout. The flow's GDS of the top therefore leaves the cells
+``fakeram7_256x34`` and ``fakeram7_256x32`` empty, and the SoC merges the
+memory layouts into them at assembly. Each instance is placed by its cell
+origin and orientation, as below. ``MY`` is a mirror about the y axis, so the
+set SRAMs' origin is at their east edge. In the netlist the instance names
+are escaped identifiers (``\u_traceback.g_bank[0].u_ram.u_macro``).
+
+.. SRAMs
+
+===================================  ===============  ===========  ================  ================  ==============
+instance                             master           orientation  lower left        cell origin       size
+===================================  ===============  ===========  ================  ================  ==============
+u_set_engine.u_hi_ram.u_macro        fakeram7_256x34  MY (FN)      25.920, 131.232   34.850, 131.232   8.930 x 42.000
+u_set_engine.u_lo_ram.u_macro        fakeram7_256x34  MY (FN)      25.920, 177.696   34.850, 177.696   8.930 x 42.000
+u_traceback.g_bank[0].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 223.872  403.596, 223.872  8.360 x 42.000
+u_traceback.g_bank[1].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 177.696  403.596, 177.696  8.360 x 42.000
+u_traceback.g_bank[2].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 131.232  403.596, 131.232  8.360 x 42.000
+u_traceback.g_bank[3].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 84.816   403.596, 84.816   8.360 x 42.000
+===================================  ===============  ===========  ================  ================  ==============
+
+The sign-off run of top-route-4 read a GDS that still carried the abstracts'
+shapes. Its DRC found 136 markers of M4.S.2 (M4 end-to-end spacing, 40 nm),
+all inside the SRAM outlines, where the abstracts' signal pins end 24 nm from
+their own M4 supply strips on the same track. The spacing between the real
+memory layouts and the block's routing at their pin edges can only be checked
+on the merged layout, so DRC of the SRAM surroundings is part of the SoC's
+assembly check.
+
+What was not analysed
+---------------------
+
+* Coupling between levels. Each level is extracted alone, so flat timing
+  grounds the coupling between the top's wires and the tiles' nets. It uses
+  one set of extraction rules for both corners. Coupling to SoC wires near the
+  block's edges was not analysed either.
+* Antenna. The kit has no antenna rules, and the sign-off runs of both levels
+  report the antenna group as not applicable.
+* Scan beyond a zero-delay shift. The scan simulation is zero-delay and
+  two-state, pulses both clocks from one source and checks shift only. Shift
+  timing is covered by the ``shift`` constraints, and capture by ``func``.
+* Power at SS and FF, dynamic IR drop and glitch power. Power and IR drop come
+  from one TT workload with zero-delay activity.
+* The SRAMs' timing, which rests on the kit's typical views with a 10% derate
+  at every corner.
