@@ -16,14 +16,17 @@ the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
 top-route-4 after its ECO and SLVT stage; the routed tile of run tile-route-6
 is in `runs/img/npml_tile_route.png`.*
 
-The design is **not signed off**. The tile passes its sign-off run (SIGNOFF
-PASS, run tile-route-6). The top's second pass (run top-route-4, on
-tile-route-6) is finished to GDS and has had its full sign-off run, whose
-figures are recorded in `runs/signoff.csv`. Its verdict is SIGNOFF OPEN, with
-DRC as the only open group: 136 M4 spacing markers that lie inside the SRAMs'
-outlines, between shapes of the kit's SRAM abstracts. Flat timing of both
-levels meets setup, hold and the cross-tile loop in both modes at SS and FF,
-and core-clock skew over every register is 90.0 ps at SS against 100 ps.
+The design is **not signed off**. The tile is signed off: its full sign-off
+run gives SIGNOFF PASS (run tile-route-7, commit `aff62c6`, whose routed
+database is tile-route-6's). The top's last full sign-off run (run
+top-route-4, on tile-route-6) ended SIGNOFF OPEN with DRC as the only open
+group. Those 136 markers came from our GDS stream, which drew the SRAM
+abstracts as metal. With the SRAM cells streamed empty, top-route-4 passes
+DRC and LVS (`--only drc,lvs --seed 2`). The top is being built again on the
+tile's new views (run top-route-5), and its full sign-off run is the step
+that remains before the top can be signed off. Flat timing of top-route-4
+meets setup, hold and the cross-tile loop in both modes at SS, TT and FF, and
+core-clock skew over every register is 90.0 ps at SS against 100 ps.
 Figures come from the runs and commits named in each row, whose records are
 in `runs/`. The flow and documents are those of the commit that carries this
 README.
@@ -36,17 +39,20 @@ README.
 | bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `996ed6a` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `996ed6a` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `996ed6a` |
-| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-6 `7ac5b04` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 groups pass, figures recorded in `runs/signoff.csv`) | tile-route-6 `7ac5b04` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, DRC open; setup +49.2 ps (SS), hold +1.8 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-4 `986a401` |
-| cross-tile loop | meets setup at 800 MHz | flat timing: +51.9 ps at SS, +498.3 ps at FF; hold +157.5 / +84.5 ps | top-route-4 `986a401`, finished |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS) and +115.7 ps (FF), hold +5.1 ps (SS) and +3.1 ps (FF) | top-route-4 `986a401`, finished |
-| core-clock skew, all registers | at most 100 ps | 90.0 ps at SS, 83.5 ps at FF (flat, with SPEF) | top-route-4 `986a401`, finished |
+| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `aff62c6` (as tile-route-6) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`) | tile-route-7 `aff62c6` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, DRC open from the stream (fixed, see DRC); setup +49.2 ps (SS), hold +1.8 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-4 `986a401` |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +51.9 ps (SS), +339.8 ps (TT), +498.3 ps (FF); hold +157.5 / +111.8 / +84.5 ps | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS), +110.5 ps (TT), +115.7 ps (FF); hold +5.1 ps (SS), +6.8 ps (TT), +3.1 ps (FF) | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
+| core-clock skew, all registers | at most 100 ps | 90.0 ps at SS, 83.4 ps at TT, 83.5 ps at FF (flat, with SPEF) | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
 | skew between tile clock pins | 30 ps | 12.4 ps at SS on extraction (330.4 to 342.8 ps) | top-route-4 `986a401`, finished |
 | static IR drop | 1% tile, 2% top | tile 0.07%, top 1.46% from the bumps of the specification (sign-off) | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
+| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.1 mW, of which 82.7 mW in the sixteen tiles and six SRAMs | tile-route-7 `aff62c6`, top-route-4 `986a401` (sign-off) |
+| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9), goal passes; top 438.75 x 351.0 um (154,001 um2, core 152,300), goal not yet judged by a full run | tile-route-7 `aff62c6`, top-route-4 `986a401` |
+| tile views against flat timing | no target | setup through a tile output at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs 7.6, dec_out 10.0), against 27.9 ps before the views carried the clock transition; hold easier on the views in every class | `make view-compare` on top-route-4 finished (`fb8dcfa` scripts) |
 | SLVT share | at most 28% of all cells | 6.6% of 426,345 cells (16 tiles and the top) | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
 | routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
-| DRC | no class of error beyond a stock block's | tile 0; top 136 M4.S.2 markers inside the SRAM outlines, from the kit's SRAM abstracts (317 of 1,584 windows) | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top-route-4 restreamed with the SRAM cells empty: 0 (`--seed 2`, 317 of 1,584 windows), where its full run had 136 M4.S.2 markers drawn from the SRAM abstracts | tile-route-7 `aff62c6`, top-route-4 restreamed at `c19041b` |
 | scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
 | four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state`, `ed45991` |
 | tile starting utilization | 58% | 57.2% core, 67% routed | tile-route-3 `ebe7368` |
@@ -82,14 +88,18 @@ that the tile's views read early.
 
 Open:
 
-* DRC of the top (`signoff/pending`): 136 markers of M4.S.2 (M4 end-to-end
-  spacing, 40 nm) at the SRAMs' pin edges, all inside their outlines. The
-  kit's `fakeram7_256x34` and `fakeram7_256x32` abstracts put `rd_out` pins
-  24 nm from the ends of their own M4 supply strips on the same track, and the
-  GDS carries the abstracts' shapes since the SRAMs have no layout. No routing
-  change removes them; top-route-3's record had taken them for wire ends.
-* The top is not signed off while that group is open, and the design as a
-  whole is not signed off with it.
+* The top's full sign-off run on the present flow. Top-route-4's run was open
+  on DRC alone (`signoff/pending`), and the cause was our GDS stream: it read
+  the DEF with KLayout's `macro_resolution_mode` 1, which drew the SRAM
+  abstracts' pins and supply strips as metal, so the deck found 136 M4.S.2
+  markers between them inside the SRAM outlines. The stream now leaves the
+  SRAM cells empty for the memory layouts to be merged at assembly, and
+  top-route-4 streamed so passes DRC and LVS. The top is being rebuilt on the
+  tile's new views (top-route-5), and the row stays until that build's full
+  run passes. Until then the top, and the design as a whole, are not signed
+  off.
+* The top's outline goal (at most 154,100 um2) is met by the outline
+  (154,001 um2) but has not yet been judged by a full sign-off run.
 * The top's control mutant 96 (`rtl/axi_regs.sv`, the load of `entry_data`
   in write states other than WRITE_TAKE) survives the bench, and so does the
   tile's control mutant 103 (`rtl/npml_tile.sv`, stage 13's clock gate held
@@ -113,14 +123,16 @@ Weaknesses that the own checks and the flow leave:
 * Flat timing grounds the coupling between the top's wires and the tiles'
   nets, since each level is extracted alone, and uses one set of extraction
   rules for both corners.
-* The tile's timing views carry no clock input slew: their clock-to-output
-  arcs depend on the output load alone, and their clock-tree figures (184 to
-  228 ps at SS) sit 35 ps short of the tile's flops as flat timing places
-  them. The top therefore reads paths from the tiles 22 ps early, and the
-  sign-off command, which times the top on these views, shares that error.
-  The top keeps 40 ps on such paths and takes the tiles' flop window from
-  flat timing's figures (`flow/ashfall_npml.cfg.tcl`); both figures are
-  measured on top-route-4 and hold for a design built like it.
+* A tile's timing view carries one clock transition for all sixteen tiles
+  (the mean that the top's tree delivers, 78.6 ps at SS), while the pins see
+  58.5 to 111.2 ps. On top-route-4, setup through a tile output then read at
+  most 13.6 ps easier on the views than flat at SS, and the SLVT stage keeps
+  15 ps on such paths. The views hold one clock-to-output arc per output,
+  from the late analysis, so hold on paths from the tiles reads easier on the
+  views in every class (by up to 42.4 ps on `pm_out` and 26.5 ps on `dec_out`
+  at SS, pin by pin). Neither the top's own hold repair nor the sign-off
+  command, which times the top on these views, bounds that hold; flat timing
+  does, and meets it (worst +26.7 ps on `dec_out` at FF, top-route-4).
 * The ECO's clock window is predicted with the new buffers' nets unextracted;
   flat timing after routing measured 90.0 ps at SS against the 90 ps aimed
   at, so the 10 ps margin to the limit is what is left.
@@ -147,27 +159,30 @@ took 27.6); on an idle machine `f074db5` took 16.6 minutes.
 `make -k signoff` rebuilds both levels to GDS with their views, runs the
 sign-off command on each and then the own checks (`own-checks`). Other
 targets: `make views-LEVEL` (GDS, LEF, Liberty by corner, netlist, SPEF and
-SDC under `build/LEVEL/views`), `make route-LEVEL`, `make finish-LEVEL`,
+an SDC a mode under `build/LEVEL/views`; the small ones are committed in
+`views/`, see `views/README.rst`), `make view-compare` (view against flat
+slack by class of tile output), `make route-LEVEL`, `make finish-LEVEL`,
 `make flat-timing`, `make scan-sim-LEVEL`, `make four-state`, `make
 vt-design`, `make check-final-LEVEL`, `make check-final-broken`, `make
 feed-points` and `make cases`. The top's stages after routing are extract,
 eco (which also sets the clock again on extraction), vt (SLVT on paths from
 the tiles' outputs) and finish. Each level runs at a fixed
-thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 6), which its
+thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 10), which its
 stamps record. Results go to `build/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | plan (the specification), interface, design review |
+| `doc/` | plan (the specification), interface, design review, integration notes |
+| `views/` | hand-off views of both levels (generated, compared at sign-off) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, four-state bench and SRAM simulation models |
 | `model/` | NumPy reference model, case generator, case check, self-test |
 | `tests/cases/` | generated test cases (by `model/gen_cases.py`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, make rules |
-| `scripts/` | own checks: floorplan, SLVT share, scan shift, four-state, flat timing and skew, supply bumps, layout picture |
+| `scripts/` | own checks: floorplan, SLVT share, scan shift, four-state, flat timing and skew, views against flat timing; supply bumps, pin tables, layout picture |
 | `signoff/` | sign-off configuration, the locked limits, the supply bumps (generated) and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table, run records and pictures |
