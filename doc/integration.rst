@@ -498,10 +498,12 @@ u_traceback.g_bank[2].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 131.
 u_traceback.g_bank[3].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 84.816   403.596, 84.816   8.360 x 42.000
 ===================================  ===============  ===========  ================  ================  ==============
 
-The sign-off run of top-route-4 read a GDS that still carried the abstracts'
-shapes. Its DRC found 136 markers of M4.S.2 (M4 end-to-end spacing, 40 nm),
-all inside the SRAM outlines, where the abstracts' signal pins end 24 nm from
-their own M4 supply strips on the same track. The spacing between the real
+The full sign-off run of top-route-4 read a GDS that still carried the
+abstracts' shapes, and its DRC found 136 markers of M4.S.2 (M4 end-to-end
+spacing, 40 nm) between the abstracts' own pins and supply strips, all inside
+the SRAM outlines. Streamed with the SRAM cells empty, the same layout passes
+DRC (317 of 1,584 windows, ``--seed 2``) and LVS, with the SRAMs checked as
+their LEF pins against the block's wires. The spacing between the real
 memory layouts and the block's routing at their pin edges can only be checked
 on the merged layout, so DRC of the SRAM surroundings is part of the SoC's
 assembly check.
