@@ -63,19 +63,24 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build/abs
 # since constraints are not derated. Each constraint is replaced by the derated
 # figure of the worst path from its port and edge, with the port's delay and
 # the uncertainty at zero, so the top adds only its own uncertainty.
+# A port keeps the clock of its own budget, and one that reaches no register
+# (an unread AXI address bit) keeps its budget as it is.
 set_clock_uncertainty 0 [all_clocks]
 foreach port [all_inputs -no_clocks] {
-  set_input_delay 0 -clock clk $port
+  set paths [find_timing_paths -from $port -path_delay max]
+  if {[llength $paths]} {
+    set_input_delay 0 -clock [get_property [lindex $paths 0] startpoint_clock] $port
+  }
 }
-set period [get_property [get_clocks clk] period]
 proc derated_constraint {port edge check} {
-  global period
   set paths [find_timing_paths -${edge}_from [get_ports $port] \
     -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
   if {![llength $paths]} {
     return ""
   }
-  set slack [get_property [lindex $paths 0] slack]
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set period [get_property [get_property $path endpoint_clock] period]
   return [expr {$check eq "setup" ? $period - $slack : -$slack}]
 }
 set handle [open $build/abstract/${design}_$corner.lib]

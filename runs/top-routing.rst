@@ -496,3 +496,56 @@ LVS                    pass (76 s)                pass (628 s)
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_256x34
            note: the deck ran on 317 of the die's 1584 windows; --seed draws others
            note: 148666 markers lie in 16 rules that stock blocks break too, and are not judged
+
+top-route-5
+-----------
+
+The flow of commit ``fb8dcfa`` on a build folder that held top-route-4, at 10
+threads, on the tile's views with the clock transition (tile-route-7). Every
+stage reran from synthesis, since the views, the configuration and the
+thread count had changed. Stage times: power grid 545 s, global placement
+752 s, detailed placement 138 s, clock tree 174 s, balance 118 s, global and
+detailed route 93.5 minutes (0 violations, 78.8 of them in detailed routing),
+extraction 56 s, ECO 68.6 minutes, SLVT stage 95 s, finish 82 s. The tile's
+sign-off run, flat timing and formal runs shared the machine, so these times
+are longer than an idle machine gives.
+
+With the views' clock tree paths now at 203.9 to 247.0 ps, the balance stage
+aimed the top's registers 20 ps later than in top-route-4. On extraction the
+register tree still came out early and wide:
+
+.. code-block:: text
+
+   before the ECO: setup -30.8 ps, hold -43.3 ps
+   tile clock pins: 11 delay stages of 19.9 ps, latest 350.3 ps
+   clock balance: tile flops 558.5 to 621.8 ps, registers 461.5 to 606.8 ps, stages of 19.9 ps
+   clock balance: 1 stages at the port, window 536.8 to 626.8 ps, 1481 registers before it
+   clock balance: 319 stages ahead of leaf buffers, 4 ahead of single registers, 0 leaf nets left early
+   clock balance: 335 buffers
+
+Hold repair then inserted 112 buffers, and the ECO rerouted 593 nets to 0
+violations (500, 109, 108, 1 and 0 after its passes). The SLVT stage found 3
+paths from tile outputs below its 15 ps (the worst at +6.3 ps) and swapped one
+cell on each.
+
+The finished top misses setup at SS on the views by 24.3 ps (TNS -271.4 ps),
+where the ECO's own estimate read no miss. Every failing register is one of
+the top's configuration registers (``adapt_en``, ``tap_h2``), captured early:
+
+.. code-block:: text
+
+   Startpoint: u_best_state.quarter_metric[1]$_DFF_P_
+   Endpoint: adapt_en[5]$_SDFF_PP0_
+                         541.5  541.5   clock network delay (propagated)
+                         483.5 1733.5   clock network delay (propagated)
+                         -24.3   slack (VIOLATED)
+
+The capture clock of 483.5 ps (early derate) lies before the 536.8 ps at
+which the ECO's window starts, so the balance left these registers early
+although it reported none. The ECO predicts the window with the new buffers'
+nets unextracted, and here the prediction and the extraction parted by more
+than the 10 ps margin. The path also carries two of the new hold buffers,
+which hold repair put on it because of the same skew. Hold meets (+5.3 ps).
+The full sign-off run of this build has not been made; it would fail on
+slack. The fix belongs in the ECO's clock balance, which must measure the
+window on the extracted new nets before it repairs.
