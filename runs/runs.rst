@@ -248,3 +248,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 136
      - \-
      - ``top-routing.rst``; loop +51.9 ps, skew 90.0 ps
+   * - top-route-5
+     - fb8dcfa
+     - ashfall_npml
+     - ECO, SLVT stage, GDS, views; flat timing
+     - -24.3 (flat, SS)
+     - -271.4 (flat, SS)
+     - -2.4 (flat, FF)
+     - 0
+     - \-
+     - \-
+     - ``top-routing.rst``; skew 100.9 ps, 335 ECO clock buffers

@@ -549,3 +549,34 @@ which hold repair put on it because of the same skew. Hold meets (+5.3 ps).
 The full sign-off run of this build has not been made; it would fail on
 slack. The fix belongs in the ECO's clock balance, which must measure the
 window on the extracted new nets before it repairs.
+
+Flat timing of the finished top-route-5 (``make flat-timing`` at ``04a2db2``,
+tile-route-7) confirms the miss and finds two more:
+
+.. code-block:: text
+
+   timing.func.SS.txt setup_wns=-24.3 setup_tns=-271.4 hold_wns=10.6 loop_setup=51.6 loop_hold=158.5 verdict=FAIL
+   timing.func.TT.txt setup_wns=77.0 hold_wns=4.9 loop_setup=360.8 loop_hold=115.6 verdict=PASS
+   timing.func.FF.txt setup_wns=93.3 hold_wns=-2.4 loop_setup=529.2 loop_hold=89.6 verdict=FAIL
+   skew.func.SS.txt skew_late=100.9 skew_nominal=96.1 skew_limit=100.0 verdict=FAIL
+   skew.func.TT.txt skew_late=95.6 verdict=PASS
+   skew.func.FF.txt skew_late=96.4 verdict=PASS
+
+=========================  ==========================  ==========================
+figure (flat)              top-route-4, finished       top-route-5, finished
+=========================  ==========================  ==========================
+setup, SS                  +20.4 ps                    -24.3 ps (``adapt_en``)
+hold, FF                   +3.1 ps                     -2.4 ps (``dec_valid`` port)
+loop setup, SS             +51.9 ps                    +51.6 ps
+skew, SS                   90.0 ps                     100.9 ps
+=========================  ==========================  ==========================
+
+The skew runs from 526.1 ps (``u_traceback.g_bank[1].u_ram.addr[4]``) to
+627.0 ps (``u_best_state.gather_decisions[9]``), so the registers overshoot
+the ECO's 536.8 to 626.8 ps window at both ends, by 10.7 and 0.2 ps. The
+cross-tile loop is unchanged. The setup miss and the skew come from the cause
+above, the clock window predicted on unextracted nets, and the next build must
+check the window on extraction after the ECO's clock stages are routed. The
+hold miss at the ``dec_valid`` port (its budget counts from a reference
+register) was not analysed in this session; the top's own report on the views
+read hold +5.3 ps.
