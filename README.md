@@ -22,11 +22,13 @@ database is tile-route-6's). The top's last full sign-off run (run
 top-route-4, on tile-route-6) ended SIGNOFF OPEN with DRC as the only open
 group. Those 136 markers came from our GDS stream, which drew the SRAM
 abstracts as metal. With the SRAM cells streamed empty, top-route-4 passes
-DRC and LVS (`--only drc,lvs --seed 2`). The top is being built again on the
-tile's new views (run top-route-5), and its full sign-off run is the step
-that remains before the top can be signed off. Flat timing of top-route-4
-meets setup, hold and the cross-tile loop in both modes at SS, TT and FF, and
-core-clock skew over every register is 90.0 ps at SS against 100 ps.
+DRC and LVS (`--only drc,lvs --seed 2`). Flat timing of top-route-4 meets setup, hold
+and the cross-tile loop in both modes at SS, TT and FF, and core-clock skew
+over every register is 90.0 ps at SS against 100 ps. The top was built again
+on the tile's new views (run top-route-5, to GDS and views), and that build
+misses: flat setup -24.3 ps at SS, hold -2.4 ps at FF at one port, and skew
+100.9 ps, because its ECO's clock balance, predicted on unextracted nets, left
+configuration registers early. Its full sign-off run has not been made.
 Figures come from the runs and commits named in each row, whose records are
 in `runs/`. The flow and documents are those of the commit that carries this
 README.
@@ -94,10 +96,17 @@ Open:
   abstracts' pins and supply strips as metal, so the deck found 136 M4.S.2
   markers between them inside the SRAM outlines. The stream now leaves the
   SRAM cells empty for the memory layouts to be merged at assembly, and
-  top-route-4 streamed so passes DRC and LVS. The top is being rebuilt on the
-  tile's new views (top-route-5), and the row stays until that build's full
-  run passes. Until then the top, and the design as a whole, are not signed
-  off.
+  top-route-4 streamed so passes DRC and LVS. The row stays until a full
+  run of the top on the present flow passes. Until then the top, and the
+  design as a whole, are not signed off.
+* Top-route-5, built on the tile's new views at `fb8dcfa`, misses flat setup
+  by 24.3 ps at SS (configuration registers `adapt_en` and `tap_h2`, captured
+  early), flat hold by 2.4 ps at FF (the `dec_valid` port) and the skew limit
+  by 0.9 ps (100.9 ps at SS). Its ECO put 335 clock buffers on the extracted
+  top and aimed the registers into a 536.8 to 626.8 ps window, but measured
+  that window on the new buffers' nets unextracted; after routing the
+  registers spread from 526.1 to 627.0 ps. The ECO must check the window on
+  extraction after its clock stages are routed (`runs/top-routing.rst`).
 * The top's outline goal (at most 154,100 um2) is met by the outline
   (154,001 um2) but has not yet been judged by a full sign-off run.
 * The top's control mutant 96 (`rtl/axi_regs.sv`, the load of `entry_data`
