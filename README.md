@@ -142,9 +142,10 @@ Weaknesses that the own checks and the flow leave:
   at SS, pin by pin). Neither the top's own hold repair nor the sign-off
   command, which times the top on these views, bounds that hold; flat timing
   does, and meets it (worst +26.7 ps on `dec_out` at FF, top-route-4).
-* The ECO's clock window is predicted with the new buffers' nets unextracted;
-  flat timing after routing measured 90.0 ps at SS against the 90 ps aimed
-  at, so the 10 ps margin to the limit is what is left.
+* The ECO's clock window is predicted with the new buffers' nets unextracted.
+  On top-route-4 (44 clock buffers) flat timing after routing measured
+  90.0 ps at SS against the 90 ps aimed at; on top-route-5 (335 buffers) it
+  measured 100.9 ps, over the limit (see the open list).
 
 ## Tools
 
