@@ -577,6 +577,11 @@ the ECO's 536.8 to 626.8 ps window at both ends, by 10.7 and 0.2 ps. The
 cross-tile loop is unchanged. The setup miss and the skew come from the cause
 above, the clock window predicted on unextracted nets, and the next build must
 check the window on extraction after the ECO's clock stages are routed. The
+``adapt_en`` registers hang on leaf buffers 224 to 226 of the register tree,
+which got no ECO stage, and the ``tap_h2`` endpoints are ``axi_clk``
+registers on the AXI tree, so the early capture is not on a net that the ECO
+added; why the balance read those leaves inside the window was not found in
+this session. The
 hold miss at the ``dec_valid`` port (its budget counts from a reference
 register) was not analysed in this session; the top's own report on the views
 read hold +5.3 ps.
