@@ -27,8 +27,8 @@ and the cross-tile loop in both modes at SS, TT and FF, and core-clock skew
 over every register is 90.0 ps at SS against 100 ps. The top was built again
 on the tile's new views (run top-route-5, to GDS and views), and that build
 misses: flat setup -24.3 ps at SS, hold -2.4 ps at FF at one port, and skew
-100.9 ps, because its ECO's clock balance, predicted on unextracted nets, left
-configuration registers early. Its full sign-off run has not been made.
+100.9 ps. Its ECO's clock balance left configuration registers early,
+although it read them inside its window. Its full sign-off run has not been made.
 Figures come from the runs and commits named in each row, whose records are
 in `runs/`. The flow and documents are those of the commit that carries this
 README.
@@ -103,10 +103,12 @@ Open:
   by 24.3 ps at SS (configuration registers `adapt_en` and `tap_h2`, captured
   early), flat hold by 2.4 ps at FF (the `dec_valid` port) and the skew limit
   by 0.9 ps (100.9 ps at SS). Its ECO put 335 clock buffers on the extracted
-  top and aimed the registers into a 536.8 to 626.8 ps window, but measured
-  that window on the new buffers' nets unextracted; after routing the
-  registers spread from 526.1 to 627.0 ps. The ECO must check the window on
-  extraction after its clock stages are routed (`runs/top-routing.rst`).
+  top and aimed the registers into a 536.8 to 626.8 ps window, which it
+  measures with the new buffers' nets unextracted; after routing the
+  registers spread from 526.1 to 627.0 ps, and the early ones hang on leaf
+  buffers that got no stage. The cause was not found in this session; the
+  ECO must at least check the window on extraction after its clock stages
+  are routed (`runs/top-routing.rst`).
 * The top's outline goal (at most 154,100 um2) is met by the outline
   (154,001 um2) but has not yet been judged by a full sign-off run.
 * The top's control mutant 96 (`rtl/axi_regs.sv`, the load of `entry_data`
