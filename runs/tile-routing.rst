@@ -240,3 +240,15 @@ as tile-route-6, so ``runs/signoff.csv`` did not change:
      power_mw=3.5589 cell_area_um2=3341.6 wire_length_um=89981
    SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna,
    levels, faults, record
+
+The release bars were then applied once to the same database
+(``signoff run signoff/npml_tile.toml --release -j 12``, commit ``ff0ee78``,
+whose flow differs from ``aff62c6`` only in ``flow/abstract.tcl``, which
+writes the tile's views byte for byte as before). It passed in 23.6 minutes,
+and the record check found every figure within its bar of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS npml_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults

@@ -42,7 +42,7 @@ README.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `996ed6a` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `996ed6a` |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `aff62c6` (as tile-route-6) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`) | tile-route-7 `aff62c6` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record included) | tile-route-7 `aff62c6`, release bars at `ff0ee78` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, DRC open from the stream (fixed, see DRC); setup +49.2 ps (SS), hold +1.8 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-4 `986a401` |
 | cross-tile loop | meets setup at 800 MHz | flat timing: setup +51.9 ps (SS), +339.8 ps (TT), +498.3 ps (FF); hold +157.5 / +111.8 / +84.5 ps | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS), +110.5 ps (TT), +115.7 ps (FF); hold +5.1 ps (SS), +6.8 ps (TT), +3.1 ps (FF) | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
