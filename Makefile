@@ -62,3 +62,4 @@ include flow/flow.mk
 include scripts/four_state.mk
 include scripts/scan_sim.mk
 include scripts/flat_timing.mk
+include formal/formal.mk

@@ -111,21 +111,22 @@ Open:
   are routed (`runs/top-routing.rst`).
 * The top's outline goal (at most 154,100 um2) is met by the outline
   (154,001 um2) but has not yet been judged by a full sign-off run.
-* The top's control mutant 96 (`rtl/axi_regs.sv`, the load of `entry_data`
-  in write states other than WRITE_TAKE) survives the bench, and so does the
-  tile's control mutant 103 (`rtl/npml_tile.sv`, stage 13's clock gate held
-  open outside reset). Both levels pass the mutant bars (100% of all, 95% of
-  control). As far as we can reason, both are equivalent at the ports under
-  the interface's rules, and no tool proved it. An AXI master holds address
-  and data from valid to handshake, so loading `entry_data` in IDLE gives the
-  word that WRITE_TAKE would load, and the set engine copies it in the cycle
-  of `write_pulse`, before any later load. A sector has no gap, so stage 13
-  reloads only between sectors, and the next sector's first step seeds the
-  metrics again. The bench may not reach inside the design, so it cannot see
-  either. The bench's master now puts another entry word and complemented data
-  on the write channels once they are taken; the slave ignores them, and
-  mutant 96 still survives (`signoff --only mutants` at the working tree of
-  this commit, 870 s).
+* The two surviving control mutants are not equivalent (`formal/`, `make
+  mutant-proofs`, which fails as it must; `make mutant-counterexamples`).
+  Top mutant 96 (`rtl/axi_regs.sv`, `entry_data` loaded outside WRITE_TAKE)
+  differs at the set SRAM's write data 54 cycles after reset under the
+  interface's AXI and reset rules (ABC `bmc3`, 16.5 min), and is proved
+  equivalent only with both resets at the start (k-induction, depth 24).
+  The counterexample shows a fault of the design itself, with or without the
+  mutant: a read after an AXI reset overwrites the entry and data that the set
+  engine holds for a write waiting behind a set load, so that write is lost
+  and the next entry gets 0, against the interface's Resets and Set window
+  sections. `formal/README.rst` gives the directed sequence, which a bench
+  test must still take up; the RTL is unchanged so far. Tile mutant 103
+  (stage 13's clock gate held open) changes `pm_out` and `pm_obs` in a cycle
+  without a step after reset (5 cycles), and is proved equivalent only in
+  cycles that carry a step (depth 8); that the top ignores those outputs in
+  such cycles is argued, not proved.
 
 Weaknesses that the own checks and the flow leave:
 
