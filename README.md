@@ -196,6 +196,6 @@ stamps record. Results go to `build/`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, make rules |
 | `scripts/` | own checks: floorplan, SLVT share, scan shift, four-state, flat timing and skew, views against flat timing; supply bumps, pin tables, layout picture |
-| `signoff/` | sign-off configuration, the locked limits, the supply bumps (generated) and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, the supply bumps (generated) and the pending list (sign-off groups and own checks that miss) |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table, run records and pictures |
