@@ -585,3 +585,9 @@ this session. The
 hold miss at the ``dec_valid`` port (its budget counts from a reference
 register) was not analysed in this session; the top's own report on the views
 read hold +5.3 ps.
+
+.. image:: img/ashfall_npml_final5.png
+   :width: 80%
+
+*Run top-route-5 finished, M6 and M7 with the cell outlines
+(``scripts/layout_image.py`` on its final DEF).*
