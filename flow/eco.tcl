@@ -1,9 +1,15 @@
 source flow/common.tcl
 
+# A round of the ECO reads a routed database and its extraction, and writes
+# its own database: eco from route, and at the top a second round, eco2 from
+# eco, that measures the first round's clock edits on their extraction.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_name [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+
 set ::clock_tree_built 1
-load_design $build/route.odb
+load_design $build/$eco_input.odb
 foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layer_min-$route_layer_max
@@ -14,17 +20,17 @@ set top_level [info exists tile_master]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-set status [open $reports/eco_status.txt w]
+set status [open $reports/${eco_name}_status.txt w]
 if {!$top_level && $setup_slack >= 0 && $hold_slack >= 0} {
   puts $status "no ECO: routed database meets setup and hold"
   close $status
-  report_stage eco
-  write_db $build/eco.odb
+  report_stage $eco_name
+  write_db $build/$eco_name.odb
   exit 0
 }
 
 # Until the ECO has routed clean, the routed database stands as its result.
-write_db $build/eco.odb
+write_db $build/$eco_name.odb
 puts $status [format "ECO started at setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 # EDITS
@@ -96,26 +102,26 @@ if {![dict size $touched]} {
   close $status
   exit 0
 }
-global_route -end_incremental -guide_file $build/eco.guide
+global_route -end_incremental -guide_file $build/$eco_name.guide
 
 # REROUTE
 # The router can stop on a pin that it finds no access to (DRT-1231). The ECO
 # then gives up, and the routed database stands, with the reason recorded.
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1} message]} {
   puts $status "ECO abandoned, routed database kept: $message"
   close $status
   puts "ECO abandoned: $message"
   exit 0
 }
-write_db $build/eco_unfilled.odb
-check_routing $reports/eco_drc.rpt
+write_db $build/${eco_name}_unfilled.odb
+check_routing $reports/${eco_name}_drc.rpt
 # Each Vt flavour has its own implant, so fill comes in all three.
 filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_stage eco
+report_stage $eco_name
 puts $status "ECO routed clean"
 close $status
-write_db $build/eco.odb
+write_db $build/$eco_name.odb

@@ -164,10 +164,29 @@ $(TOP_DIR)/route.sha256: $(TOP_DIR)/balance.odb flow/top_clock.tcl flow/top_loop
 # The ECO sets the top's clock once more on extraction.
 $(TOP_DIR)/eco.sha256: flow/top_clock.tcl
 
+# A second ECO round, eco2, reads the first round's database on its own
+# extraction: stages for registers that the rerouted tree still clocks early,
+# and repair of what the extracted top still misses. Where nothing is left to
+# mend, the first round's database stands as its result.
+.NOTINTERMEDIATE: $(TOP_DIR)/eco_extract.sha256 $(TOP_DIR)/eco.spef $(TOP_DIR)/eco2.sha256 $(TOP_DIR)/eco2.odb
+
+$(TOP_DIR)/eco_extract.sha256: $(TOP_DIR)/eco.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/extract.tcl FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco.spef: $(TOP_DIR)/eco_extract.sha256
+	$(call run_stage,$(TOP),eco_extract,EXTRACT_INPUT=eco $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco2.sha256: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/eco.tcl \
+  flow/top_clock.tcl constraints/$(TOP).func.sdc FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sha256
+	$(call run_stage,$(TOP),eco2,ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl)
+
 # Paths from the tiles' outputs get SLVT cells where their slack on the
 # views is short of the allowance (flow/top_vt.tcl); the top finishes from
 # that database.
-$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
+$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco2.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
   flow/top_vt_apply.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
