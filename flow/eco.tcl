@@ -52,7 +52,8 @@ set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_mar
 global_route -start_incremental
 if {$top_level} {
   source flow/top_clock.tcl
-  puts $status "clock balance on extraction: [eco_clock_balance] buffers"
+  source flow/top_eco_clock.tcl
+  puts $status "clock balance on extraction: [eco_clock_stages] buffers"
 }
 repair_timing -setup -setup_margin $eco_setup
 repair_timing -hold -hold_margin $eco_hold

@@ -162,7 +162,7 @@ $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.sha256
 $(TOP_DIR)/route.sha256: $(TOP_DIR)/balance.odb flow/top_clock.tcl flow/top_loop.tcl
 
 # The ECO sets the top's clock once more on extraction.
-$(TOP_DIR)/eco.sha256: flow/top_clock.tcl
+$(TOP_DIR)/eco.sha256: flow/top_clock.tcl flow/top_eco_clock.tcl
 
 # A second ECO round, eco2, reads the first round's database on its own
 # extraction: stages for registers that the rerouted tree still clocks early,
@@ -177,7 +177,7 @@ $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco_extract.sha256
 	$(call run_stage,$(TOP),eco_extract,EXTRACT_INPUT=eco $(OPENROAD) flow/extract.tcl)
 
 $(TOP_DIR)/eco2.sha256: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/eco.tcl \
-  flow/top_clock.tcl constraints/$(TOP).func.sdc FORCE
+  flow/top_clock.tcl flow/top_eco_clock.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sha256

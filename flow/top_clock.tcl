@@ -127,18 +127,6 @@ proc set_stages {port_name prefix count} {
   }
 }
 
-# The first name from prefix_0 on that no instance has
-proc free_name {prefix} {
-  set block [ord::get_db_block]
-  if {![info exists ::free_index($prefix)]} {
-    set ::free_index($prefix) 0
-  }
-  while {[$block findInst ${prefix}_$::free_index($prefix)] ne "NULL"} {
-    incr ::free_index($prefix)
-  }
-  return ${prefix}_$::free_index($prefix)
-}
-
 # Delay of one stage inside a chain, where it drives the next stage. The last
 # stage drives a tree's root and is slower, so it is left out, and until some
 # chain has two stages the delay of one BUFx2 driving another at SS stands in.
@@ -278,7 +266,7 @@ proc eco_clock_balance {} {
 
   # Tile clock pins: early tiles step towards the latest.
   set before [llength [$block getInsts]]
-  tune_tiles $tile_pins htree_$::eco_name
+  tune_tiles $tile_pins htree_eco
   incr added [expr {[llength [$block getInsts]] - $before}]
   set arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
   lassign $tile_flop_window offset_low offset_high
@@ -323,82 +311,68 @@ proc eco_clock_balance {} {
     incr added $shift
   }
 
-  # Leaf nets whose registers still arrive early get stages behind their
-  # leaf buffer, as far as their latest register allows. A stage ahead of a
-  # leaf buffer reroutes the branch net above it, and on run top-route-5 that
-  # moved the branch's other leaves up to 36 ps earlier than the ECO had
-  # counted. Behind the leaf buffer, a stage takes the registers of its net
-  # and leaves the tree's dummy loads and every wire above it as they are.
-  # Stages go in one round at a time, each counted on the timing of the
-  # edited netlist, whose new nets carry no wire until they are extracted.
-  # A register on a branch net, among other buffers, gets stages of its own.
+  # Leaf nets whose registers still arrive early get stages ahead of their
+  # leaf buffer, as far as their latest register allows. A register on a
+  # branch net, among other buffers, gets stages of its own.
+  set leaves [dict create]
+  foreach pin $clk_pins arrival $register_arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [$iterm getNet] [list $iterm [expr {$arrival + $shift * $stage}]]
+  }
   set leaf_stages 0
   set register_stages 0
-  for {set round 0} {$round < 8} {incr round} {
-    set leaves [dict create]
-    foreach pin $clk_pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend leaves [$iterm getNet] [list $iterm [get_property $pin arrival_max_rise]]
-    }
-    set round_stages 0
-    dict for {net sinks} $leaves {
-      set first [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
-      set last [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-      if {$first >= $window_low || $last + $stage > $window_high} {
-        continue
-      }
-      # A leaf buffer drives registers alone, beside the tree's dummy loads.
-      set driver ""
-      set leaf 1
-      set registers {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-          set driver $inst
-        } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-          lappend registers $iterm
-        } elseif {![string match clkload* [$inst getName]]} {
-          set leaf 0
-        }
-      }
-      if {$leaf && $driver ne "" && [$driver findITerm A] ne "NULL"} {
-        lassign [$driver getLocation] x y
-        buffer_loads $net $registers $htree_delay_buffer [free_name clock_$::eco_name] [um $x] [um $y]
-        incr leaf_stages
-        incr round_stages
-        continue
-      }
-      foreach sink $sinks {
-        lassign $sink iterm arrival
-        if {$arrival >= $window_low} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        buffer_loads [$iterm getNet] [list $iterm] $htree_delay_buffer [free_name clock_$::eco_name] [um $x] [um $y]
-        incr register_stages
-        incr round_stages
-      }
-    }
-    set arrivals [lmap pin $clk_pins {get_property $pin arrival_max_rise}]
-    puts [format "clock balance round %d: %d stages, registers %.1f to %.1f ps" $round $round_stages \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    if {!$round_stages} {
-      break
-    }
-  }
-  incr added [expr {$leaf_stages + $register_stages}]
   set left_early 0
-  foreach pin $clk_pins {
-    if {[get_property $pin arrival_max_rise] < $window_low} {
-      incr left_early
+  dict for {net sinks} $leaves {
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+    set last [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    if {$first >= $window_low} {
+      continue
+    }
+    # A leaf buffer drives registers alone, beside the tree's dummy loads.
+    set driver ""
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf && $driver ne "" && [$driver findITerm A] ne "NULL"} {
+      set count [expr {min(int(ceil(($window_low - $first) / $stage)), int(floor(($window_high - $last) / $stage)))}]
+      if {$count <= 0} {
+        incr left_early
+        continue
+      }
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set input [$driver findITerm A]
+        buffer_loads [$input getNet] [list $input] $htree_delay_buffer clock_eco_$added [um $x] [um $y]
+        incr added
+        incr leaf_stages
+      }
+      continue
+    }
+    foreach sink $sinks {
+      lassign $sink iterm arrival
+      if {$arrival >= $window_low} {
+        continue
+      }
+      set count [expr {int(ceil(($window_low - $arrival) / $stage))}]
+      lassign [[$iterm getInst] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        buffer_loads [$iterm getNet] [list $iterm] $htree_delay_buffer clock_eco_$added [um $x] [um $y]
+        incr added
+        incr register_stages
+      }
     }
   }
-  puts "clock balance: $leaf_stages stages behind leaf buffers, $register_stages ahead of single registers, $left_early registers left early"
+  puts "clock balance: $leaf_stages stages ahead of leaf buffers, $register_stages ahead of single registers, $left_early leaf nets left early"
 
-  # The AXI registers follow the core registers, as the edited netlist
-  # times them.
+  # The AXI registers follow the core registers.
   set stages [llength [chain_stages axi_clk axi_delay]]
-  set target [mean_arrival $clk_pins]
+  set target [expr {[mean_arrival $clk_pins] + $shift * $stage}]
   set count [expr {int(floor(($target - [mean_arrival $axi_pins]) / $stage + 0.5))}]
   puts [format "clock balance: axi registers at %.1f ps against %.1f, %d stages at the port" \
     [mean_arrival $axi_pins] $target [expr {max(0, $count)}]]
