@@ -34,6 +34,21 @@ model = ["tb/models/fakeram7_256x34.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# HAND-OFF VIEWS
+# The committed views (make views-ashfall_npml, copied to views/ashfall_npml/)
+# are those of the build just judged.
+[[rebuilt]]
+committed = "views/ashfall_npml/ashfall_npml.lef"
+built = "$build/ashfall_npml/views/ashfall_npml.lef"
+
+[[rebuilt]]
+committed = "views/ashfall_npml/ashfall_npml_*.lib"
+built = "$build/ashfall_npml/views/ashfall_npml_*.lib"
+
+[[rebuilt]]
+committed = "views/ashfall_npml/ashfall_npml.*.sdc"
+built = "$build/ashfall_npml/views/ashfall_npml.*.sdc"
+
 # AXI4-LITE PORTS
 # As the interface specifies: the responses are OKAY (00) or SLVERR (10), the
 # protection and strobe inputs are ignored, and every register is word aligned.
