@@ -183,10 +183,28 @@ $(TOP_DIR)/eco2.sha256: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/common.tcl f
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sha256
 	$(call run_stage,$(TOP),eco2,ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl)
 
+# A third round, eco3, mends the clock checks of sign-off on the second
+# round's extraction: clock-pin slew and the spread of the registers on port
+# paths (flow/top_eco3.tcl).
+.NOTINTERMEDIATE: $(TOP_DIR)/eco2_extract.sha256 $(TOP_DIR)/eco2.spef $(TOP_DIR)/eco3.sha256 $(TOP_DIR)/eco3.odb
+
+$(TOP_DIR)/eco2_extract.sha256: $(TOP_DIR)/eco2.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/extract.tcl FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco2.spef: $(TOP_DIR)/eco2_extract.sha256
+	$(call run_stage,$(TOP),eco2_extract,EXTRACT_INPUT=eco2 $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco3.sha256: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/top_eco3.tcl \
+  flow/top_clock.tcl flow/top_eco_clock.tcl constraints/$(TOP).func.sdc FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sha256
+	$(call run_stage,$(TOP),eco3,$(OPENROAD) flow/top_eco3.tcl)
+
 # Paths from the tiles' outputs get SLVT cells where their slack on the
 # views is short of the allowance (flow/top_vt.tcl); the top finishes from
 # that database.
-$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco2.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
+$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco3.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
   flow/top_vt_apply.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
