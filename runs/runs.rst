@@ -259,3 +259,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - \-
      - \-
      - ``top-routing.rst``; skew 100.9 ps, 335 ECO clock buffers
+   * - top-route-6
+     - b2b5cb7
+     - ashfall_npml
+     - ECO in two rounds, SLVT stage, GDS, views; flat timing; full sign-off
+     - +6.8 (flat, SS)
+     - 0.0 (flat, SS)
+     - +4.5 (flat, FF)
+     - 0
+     - \-
+     - \-
+     - ``top-routing.rst``; skew 88.6 ps; sign-off fails clocks

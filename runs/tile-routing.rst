@@ -252,3 +252,54 @@ and the record check found every figure within its bar of
 
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS npml_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The tile at later commits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's database did not change after tile-route-7. Later commits changed
+its ECO script (``flow/eco.tcl``, input and output names for the top's ECO
+rounds) and the extraction script; the tile's ECO stage reran with an
+identical database (``eco.odb`` byte for byte the same, since the tile meets
+setup and hold on extraction and its ECO only copies the routed database).
+The full sign-off run at ``b2b5cb7`` (``signoff run signoff/npml_tile.toml
+--record -j 4``, 72 minutes beside the top's ECO) passed every group with the
+same figures:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  lvs          7 of 7 items passed, 130 s
+   PASS  grid         7 of 7 items passed, 247 s
+   PASS  electrical   13 of 13 items passed, 401 s
+   PASS  parasitics   3 of 3 items passed, 402 s
+   PASS  corners      11 of 11 items passed, 402 s
+   PASS  slack        30 of 30 items passed, 402 s
+   PASS  equiv        5 of 5 items passed, 781 s
+   PASS  rtl          5 of 5 items passed, 1250 s
+   PASS  routing      6 of 6 items passed, 1951 s
+   PASS  exceptions   3 of 3 items passed, 2078 s
+   PASS  constrained  19 of 19 items passed, 2078 s
+   PASS  clocks       10 of 10 items passed, 2078 s
+   PASS  sdc          20 of 20 items passed, 2079 s
+   PASS  bench        13 of 13 items passed, 2695 s
+   PASS  power        3 of 3 items passed, 2742 s
+   PASS  crossings    2 of 2 items passed, 2746 s
+   PASS  coverage     3 of 3 items passed, 2791 s
+   PASS  ir           2 of 2 items passed, 2802 s
+   PASS  gatesim      20 of 20 items passed, 4219 s
+   PASS  drc          3 of 3 items passed, 4254 s
+   PASS  mutants      2 of 2 items passed, 4318 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record

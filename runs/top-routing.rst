@@ -591,3 +591,153 @@ read hold +5.3 ps.
 
 *Run top-route-5 finished, M6 and M7 with the cell outlines
 (``scripts/layout_image.py`` on its final DEF).*
+
+The cause was found in top-route-6 below: the ECO's stages ahead of leaf
+buffers rerouted the branch nets above them.
+
+top-route-6: the ECO's clock stages measured on extraction
+-----------------------------------------------------------
+
+Top-route-5's routed database read on its own extraction and on the
+extraction after its ECO showed where the early registers came from. The
+capture clock of ``adapt_en[0]`` lost 36.5 ps in the wire from
+``clkbuf_5_7__f_clk_regs`` to leaf buffer 226 (107.4 ps on route, 70.9 ps
+after the ECO). The ECO had put a stage ahead of another load of that branch
+net, so the router laid the whole branch net again, and on a shorter path.
+That happened on every branch net with a new stage: the ECO moved 130
+registers 20 to 40 ps earlier than it had counted, and left the launch
+registers of ``adapt_en`` late, as counted.
+
+Fixes (commits ``436ba21`` and ``b2b5cb7``, ``flow/top_eco_clock.tcl``):
+
+* A stage goes behind the leaf buffer and takes the leaf's registers, so no
+  wire above a leaf changes. The tree's dummy loads stay on the leaf buffer.
+* Stages go in one round at a time, each counted on the live timing of the
+  edited netlist (no new net is extracted yet), until no register lies
+  before the window.
+* A second ECO round, ``eco2``, reads the first round's database on its own
+  extraction and adds what is still missing, with setup and hold repair on
+  that extraction. It keeps the first round's database where nothing is left.
+
+``flow/top_clock.tcl`` is an input of the clock tree stage, so the new code is
+in a file of its own. The clock tree and balance databases rebuilt after the
+first edit of that file were byte-identical to top-route-5's, and the routed
+database of top-route-5 is top-route-6's.
+
+.. code-block:: text
+
+   eco, on route.spef
+   clock balance: 1 stages at the port, window 536.8 to 626.8 ps, 1481 registers before it
+   clock balance round 0: 220 stages, registers 480.5 to 623.8 ps
+   ...
+   clock balance round 4: 1 stages, registers 536.8 to 623.8 ps
+   clock balance: 321 stages behind leaf buffers, 2 ahead of single registers, 0 registers left early
+   ECO: rerouting 732 nets             (840, 118, 97 and 0 violations after the passes; 3,698 s)
+
+   eco2, on the extraction of eco
+   before the ECO: setup -22.9 ps, hold -20.8 ps
+   clock balance: tile flops 566.6 to 627.1 ps, registers 539.7 to 628.1 ps, stages of 21.8 ps
+   clock balance: 0 stages at the port, window 538.1 to 628.1 ps, 0 registers before it
+   clock balance: 5 buffers            (tile clock pins)
+   setup repair: 16 cells resized; hold repair: 43 buffers
+   ECO: rerouting 133 nets             (276, 42, 39, 2, 2 and 0 violations; 3,337 s)
+
+On extraction, every register of the first round lay inside its window. The
+setup miss of ``adapt_en`` (-22.9 ps) remained after the first round: one of
+the two stages ahead of single registers sat on the branch net of leaf 224,
+and its reroute took 29 ps off that leaf's capture clock. The second round
+mended it on extraction. The SLVT stage then found 2 paths from tile outputs
+below its 15 ps and swapped one cell on each.
+
+Flat timing of the finished top-route-6 (``make own-checks`` at ``4134853``,
+tile-route-7) meets everything, in both modes and at every corner:
+
+=========================  ==========================  ==========================
+figure (flat)              top-route-5, finished       top-route-6, finished
+=========================  ==========================  ==========================
+setup, SS / TT / FF        -24.3 / +77.0 / +93.3 ps    +6.8 / +78.1 / +94.7 ps
+hold, SS / TT / FF         +10.6 / +4.9 / -2.4 ps      +5.1 / +6.3 / +4.5 ps
+loop setup, SS / TT / FF   +51.6 / +360.8 / +529.2 ps  +33.9 / +347.0 / +518.6 ps
+loop hold, SS / TT / FF    +158.5 / +115.6 / +89.6 ps  +158.7 / +115.7 / +89.7 ps
+skew, SS / TT / FF         100.9 / 95.6 / 96.4 ps      88.6 / 92.3 / 93.0 ps
+=========================  ==========================  ==========================
+
+The skew runs from 539.6 ps (``u_thru_bus.south_data[200]``) to 628.2 ps
+(``u_best_state.gather_decisions[9]``) at SS. Scan shift (2 tile chains, 8
+top chains), the four-state reset run and the final checks pass on it too.
+
+Sign-off of top-route-6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run (``signoff run signoff/ashfall_npml.toml --record -j 10`` at
+``4134853``, 62 minutes) failed one group, ``clocks``. DRC passed on a full
+run of the top for the first time, so the stream fix holds (317 of 1,584
+windows), and so did the outline goal (154,001 um2 against 154,100).
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  parasitics   3 of 3 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  electrical   13 of 13 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  corners      11 of 11 items passed, 123 s
+   PASS  crossings    3 of 3 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 289 s
+   PASS  lvs          7 of 7 items passed, 653 s
+   PASS  exceptions   3 of 3 items passed, 1193 s
+   FAIL  clocks       11 of 16 items passed, 1194 s
+   PASS  constrained  19 of 19 items passed, 1194 s
+   PASS  sdc          21 of 21 items passed, 1195 s
+   PASS  bench        14 of 14 items passed, 1368 s
+   PASS  macros       15 of 15 items passed, 1492 s
+   PASS  power        4 of 4 items passed, 1494 s
+   PASS  coverage     3 of 3 items passed, 1498 s
+   PASS  routing      6 of 6 items passed, 1722 s
+   PASS  rtl          6 of 6 items passed, 1866 s
+   PASS  gatesim      20 of 20 items passed, 1870 s
+   PASS  ir           2 of 2 items passed, 2177 s
+   PASS  mutants      2 of 2 items passed, 2356 s
+   PASS  drc          3 of 3 items passed, 3691 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ashfall_npml (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
+   fail port_skew/func/SS/clk: 0.065435 ns (at most 0.0625), thru_out_valid$_DFF_P_/CLK at 0.5859, mean 0.5205; 2 of 539 port registers over
+   fail slew/func/TT: 199.81 ps (at most 60), u_best_state.delay_decisions[19]$_DFF_P_/CLK; 4 of 2288 pins over
+   fail port_skew/func/TT/clk: 0.066446 ns (at most 0.0625), thru_out_valid$_DFF_P_/CLK at 0.4586, mean 0.3922; 2 of 539 port registers over
+   fail port_skew/func/FF/clk: 0.066353 ns (at most 0.0625), thru_out_valid$_DFF_P_/CLK at 0.3869, mean 0.3205; 2 of 539 port registers over
+   fail slew/shift/TT: 199.81 ps (at most 60), u_best_state.delay_decisions[19]$_DFF_P_/CLK; 4 of 2288 pins over
+
+Two causes, both in the register tree:
+
+* Clock-pin slew at TT over 60 ps at four registers: ``delay_decisions[19]``
+  (199.8 ps), ``delay_decisions[49]`` (157.9), ``gather_decisions[20]``
+  (66.9) and ``lo_set_in[5]`` (62.0). The first two were so on route
+  already: ``delay_decisions[19]`` hangs directly on a long branch net of the
+  tree (``wire11392`` drives 34.8 fF, with 9.6 ps at its output and 194 ps
+  at that register). The other two rose in the first ECO round (to 105.8 and
+  100.5 ps at SS on its extraction); their nets were not traced.
+* The registers on port paths must lie within 62.5 ps (5% of the period) of
+  their mean at every corner. The ECO's window is 90 ps wide, and
+  ``thru_out_valid``, the latest register of the tree, lay 65.4 ps (SS) after
+  the mean of the 539 port registers.
+
+A third ECO round, ``eco3`` (``flow/top_eco3.tcl``, commit ``e475453``),
+mends both on the second round's extraction. It buffers each register whose
+clock-pin slew at SS exceeds 80 ps, which on top-route-6 picks exactly the four
+that miss at TT (the stage outputs at 72 ps at SS read 48 ps at TT and pass).
+It then raises the port registers' mean: each round, every leaf that holds a
+port register below the mean gets a stage behind its leaf buffer, unless one
+of its registers would pass the tree's latest. A dry run on the finished
+top-route-6 moved the mean from 554.4 to 573.9 ps in two rounds, against a
+latest port register at 621.4 ps, and so within the 52 ps that the round aims
+at.

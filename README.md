@@ -9,29 +9,24 @@ its four branches' predictor sets and its one-cycle add-compare-select. The top
 write-back over two SRAMs, an AXI4-Lite register file and a 256-bit through bus.
 It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
-![Finished top level](runs/img/ashfall_npml_final4.png)
+![Finished top level](runs/img/ashfall_npml_final6.png)
 
 *The finished top (438.75 x 351.0 um, M6 and M7 shown): the 4 x 4 tile array,
 the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
-top-route-4 after its ECO and SLVT stage; the routed tile of run tile-route-6
-is in `runs/img/npml_tile_route.png`.*
+top-route-6 after its ECO rounds and SLVT stage; the routed tile of run
+tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
-The design is **not signed off**. The tile is signed off: its full sign-off
-run gives SIGNOFF PASS (run tile-route-7, commit `aff62c6`, whose routed
-database is tile-route-6's). The top's last full sign-off run (run
-top-route-4, on tile-route-6) ended SIGNOFF OPEN with DRC as the only open
-group. Those 136 markers came from our GDS stream, which drew the SRAM
-abstracts as metal. With the SRAM cells streamed empty, top-route-4 passes
-DRC and LVS (`--only drc,lvs --seed 2`). Flat timing of top-route-4 meets setup, hold
-and the cross-tile loop in both modes at SS, TT and FF, and core-clock skew
-over every register is 90.0 ps at SS against 100 ps. The top was built again
-on the tile's new views (run top-route-5, to GDS and views), and that build
-misses: flat setup -24.3 ps at SS, hold -2.4 ps at FF at one port, and skew
-100.9 ps. Its ECO's clock balance left configuration registers early,
-although it read them inside its window. Its full sign-off run has not been made.
-Figures come from the runs and commits named in each row, whose records are
-in `runs/`. The flow and documents are those of the commit that carries this
-README.
+The design is **not signed off**. The tile is: its full sign-off run gives
+SIGNOFF PASS (run tile-route-7, at commit `b2b5cb7`, whose routed database is
+tile-route-6's). The top's full run on top-route-6 (at `4134853`) passes 29
+groups, DRC and the outline goal among them, and fails one, `clocks`: four
+registers see up to 199.8 ps of clock slew at TT (limit 60), and the latest
+register on a port path lies 65.4 ps after the mean of those registers
+(limit 62.5). Flat timing of top-route-6 meets setup, hold, the cross-tile
+loop and the skew limit at SS, TT and FF. A third ECO round for the two clock
+misses (top-route-7) is described under Open. Figures come from the runs and
+commits named in each row, whose records are in `runs/`. The flow and
+documents are those of the commit that carries this README.
 
 ## Targets and results
 
@@ -41,25 +36,25 @@ README.
 | bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `996ed6a` |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `996ed6a` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `996ed6a` |
-| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `aff62c6` (as tile-route-6) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record included) | tile-route-7 `aff62c6`, release bars at `ff0ee78` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, DRC open from the stream (fixed, see DRC); setup +49.2 ps (SS), hold +1.8 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-4 `986a401` |
-| cross-tile loop | meets setup at 800 MHz | flat timing: setup +51.9 ps (SS), +339.8 ps (TT), +498.3 ps (FF); hold +157.5 / +111.8 / +84.5 ps | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS), +110.5 ps (TT), +115.7 ps (FF); hold +5.1 ps (SS), +6.8 ps (TT), +3.1 ps (FF) | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
-| core-clock skew, all registers | at most 100 ps | 90.0 ps at SS, 83.4 ps at TT, 83.5 ps at FF (flat, with SPEF) | flat timing of top-route-4 finished (`fb8dcfa` scripts) |
-| skew between tile clock pins | 30 ps | 12.4 ps at SS on extraction (330.4 to 342.8 ps) | top-route-4 `986a401`, finished |
-| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.46% from the bumps of the specification (sign-off) | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
-| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.1 mW, of which 82.7 mW in the sixteen tiles and six SRAMs | tile-route-7 `aff62c6`, top-route-4 `986a401` (sign-off) |
-| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9), goal passes; top 438.75 x 351.0 um (154,001 um2, core 152,300), goal not yet judged by a full run | tile-route-7 `aff62c6`, top-route-4 `986a401` |
+| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `b2b5cb7` (as tile-route-6) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record included) at `ff0ee78` | tile-route-7 at `b2b5cb7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 groups pass (DRC, LVS, slack, goals among them), `clocks` fails (clock-pin slew at TT 199.8 ps at 4 registers against 60; port-register spread 65.4 ps against 62.5); setup +6.8 ps (SS), hold +4.6 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-6 at `4134853` |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +33.9 ps (SS), +347.0 ps (TT), +518.6 ps (FF); hold +158.7 / +115.7 / +89.7 ps | flat timing of top-route-6 finished, at `4134853` |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +6.8 ps (SS), +78.1 ps (TT), +94.7 ps (FF); hold +5.1 ps (SS), +6.3 ps (TT), +4.5 ps (FF) | flat timing of top-route-6 finished, at `4134853` |
+| core-clock skew, all registers | at most 100 ps | 88.6 ps at SS, 92.3 ps at TT, 93.0 ps at FF (flat, with SPEF) | flat timing of top-route-6 finished, at `4134853` |
+| skew between tile clock pins | 30 ps | 16.2 ps at SS on extraction (347.6 to 363.8 ps) | top-route-6 `4134853`, finished |
+| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.45% from the bumps of the specification (sign-off) | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
+| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.5 mW, of which 82.7 mW in the sixteen tiles and six SRAMs | tile-route-7 `b2b5cb7`, top-route-6 `4134853` (sign-off) |
+| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
 | tile views against flat timing | no target | setup through a tile output at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs 7.6, dec_out 10.0), against 27.9 ps before the views carried the clock transition; hold easier on the views in every class | `make view-compare` on top-route-4 finished (`fb8dcfa` scripts) |
-| SLVT share | at most 28% of all cells | 6.6% of 426,345 cells (16 tiles and the top) | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
-| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top-route-4 restreamed with the SRAM cells empty: 0 (`--seed 2`, 317 of 1,584 windows), where its full run had 136 M4.S.2 markers drawn from the SRAM abstracts | tile-route-7 `aff62c6`, top-route-4 restreamed at `c19041b` |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | tile-route-6 `7ac5b04`, top-route-4 `986a401` |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state`, `ed45991` |
+| SLVT share | at most 28% of all cells | 6.5% of 427,042 cells (16 tiles and the top) | `make vt-design` on tile-route-7 and top-route-6 |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top 0 (317 of 1,584 windows; the deck's stock markers 149,181), with the SRAM cells streamed empty | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make own-checks` on tile-route-7 and top-route-6 |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make own-checks` at `4134853` |
 | tile starting utilization | 58% | 57.2% core, 67% routed | tile-route-3 `ebe7368` |
 | die aspect, channels | 1.25, at most 12 um | 1.2500; 11.664 and 11.88 um | top floorplan `50de029` |
-| cells | about 365,000 | 368,370 at synthesis; 426,345 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-4 `986a401` |
+| cells | about 365,000 | 368,370 at synthesis; 427,042 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-6 `4134853` |
 
 ## What is closed and what is open
 
@@ -86,31 +81,20 @@ cross-tile loop, hold into the AXI registers, the clock-pin slew, the tile's
 scan enable slew and the whole-design skew. Its ECO sets the clock once more
 on the extracted routing, since global-route estimates read the register tree
 88 ps late, and a stage after it puts SLVT cells on paths from tile outputs
-that the tile's views read early.
+that the tile's views read early. Top-route-6 closed the top's DRC (the
+stream now leaves the SRAM cells empty), the outline goal, and the flat
+setup, hold and skew misses of top-route-5, whose ECO had rerouted the
+branch nets above its new clock stages. Its ECO now places stages behind
+the leaf buffers and measures them again on extraction in a second round.
 
 Open:
 
-* The top's full sign-off run on the present flow. Top-route-4's run was open
-  on DRC alone (`signoff/pending`), and the cause was our GDS stream: it read
-  the DEF with KLayout's `macro_resolution_mode` 1, which drew the SRAM
-  abstracts' pins and supply strips as metal, so the deck found 136 M4.S.2
-  markers between them inside the SRAM outlines. The stream now leaves the
-  SRAM cells empty for the memory layouts to be merged at assembly, and
-  top-route-4 streamed so passes DRC and LVS. The row stays until a full
-  run of the top on the present flow passes. Until then the top, and the
-  design as a whole, are not signed off.
-* Top-route-5, built on the tile's new views at `fb8dcfa`, misses flat setup
-  by 24.3 ps at SS (configuration registers `adapt_en` and `tap_h2`, captured
-  early), flat hold by 2.4 ps at FF (the `dec_valid` port) and the skew limit
-  by 0.9 ps (100.9 ps at SS). Its ECO put 335 clock buffers on the extracted
-  top and aimed the registers into a 536.8 to 626.8 ps window, which it
-  measures with the new buffers' nets unextracted; after routing the
-  registers spread from 526.1 to 627.0 ps, and the early ones hang on leaf
-  buffers that got no stage. The cause was not found in this session; the
-  ECO must at least check the window on extraction after its clock stages
-  are routed (`runs/top-routing.rst`).
-* The top's outline goal (at most 154,100 um2) is met by the outline
-  (154,001 um2) but has not yet been judged by a full sign-off run.
+* The top is not signed off. Its full run on top-route-6 fails `clocks`
+  alone (see the table). A third ECO round for those two misses
+  (`flow/top_eco3.tcl`, commit `e475453`) buffers each register with a slow
+  clock edge and moves the earliest port registers later, so that their
+  mean rises; its build is run top-route-7 (`runs/top-routing.rst`). Both
+  levels must then pass a full run on one commit, with `--record`.
 * The two surviving control mutants are not equivalent (`formal/`, `make
   mutant-proofs`, which fails as it must; `make mutant-counterexamples`).
   Top mutant 96 (`rtl/axi_regs.sv`, `entry_data` loaded outside WRITE_TAKE)
@@ -121,12 +105,21 @@ Open:
   mutant: a read after an AXI reset overwrites the entry and data that the set
   engine holds for a write waiting behind a set load, so that write is lost
   and the next entry gets 0, against the interface's Resets and Set window
-  sections. `formal/README.rst` gives the directed sequence, which a bench
-  test must still take up; the RTL is unchanged so far. Tile mutant 103
-  (stage 13's clock gate held open) changes `pm_out` and `pm_obs` in a cycle
-  without a step after reset (5 cycles), and is proved equivalent only in
-  cycles that carry a step (depth 8); that the top ignores those outputs in
-  such cycles is argued, not proved.
+  sections. The RTL here is unchanged. The branch `set-write-after-axi-reset`
+  holds the change (the AXI side takes no set-window transfer while the
+  engine still has a write waiting) and a bench run, `axi_reset_set_write`,
+  that fails on this RTL (2 errors) and passes on that branch, where
+  `axi_reset` and `axi_collide` pass too. It needs the top rebuilt from
+  synthesis and is not merged. On the branch, that run no longer tells
+  mutant 96 from the design, and the mutant's `pin_search` case still does.
+  Tile mutant 103 (stage 13's clock gate held open) changes `pm_out` and
+  `pm_obs` in a cycle without a step after reset (5 cycles), and is proved
+  equivalent only in cycles that carry a step (depth 8); that the top
+  ignores those outputs in such cycles is argued, not proved.
+* Release 1.0 is not made. A fresh build of both levels with sign-off does
+  not yet fit in six hours on this machine: the top's build from synthesis
+  took 3.3 hours in top-route-5 (93.5 minutes of routing), and its two ECO
+  rounds took 1.9 hours in top-route-6, at 10 threads.
 
 Weaknesses that the own checks and the flow leave:
 
@@ -145,10 +138,12 @@ Weaknesses that the own checks and the flow leave:
   at SS, pin by pin). Neither the top's own hold repair nor the sign-off
   command, which times the top on these views, bounds that hold; flat timing
   does, and meets it (worst +26.7 ps on `dec_out` at FF, top-route-4).
-* The ECO's clock window is predicted with the new buffers' nets unextracted.
-  On top-route-4 (44 clock buffers) flat timing after routing measured
-  90.0 ps at SS against the 90 ps aimed at; on top-route-5 (335 buffers) it
-  measured 100.9 ps, over the limit (see the open list).
+* The ECO's first round counts its clock stages on the edited netlist, whose
+  new nets are not extracted, and a stage ahead of a single register on a
+  branch net still reroutes that branch (top-route-6: 29 ps off one leaf's
+  clock). The second round measures the result on extraction and mends it,
+  and nothing measures the second round's own edits before sign-off and flat
+  timing do.
 
 ## Tools
 
@@ -178,8 +173,9 @@ slack by class of tile output), `make route-LEVEL`, `make finish-LEVEL`,
 `make flat-timing`, `make scan-sim-LEVEL`, `make four-state`, `make
 vt-design`, `make check-final-LEVEL`, `make check-final-broken`, `make
 feed-points` and `make cases`. The top's stages after routing are extract,
-eco (which also sets the clock again on extraction), vt (SLVT on paths from
-the tiles' outputs) and finish. Each level runs at a fixed
+eco (which also sets the clock again on extraction), a second round eco2 on
+the first round's extraction, eco3 for clock-pin slew and the port
+registers' spread, vt (SLVT on paths from the tiles' outputs) and finish. Each level runs at a fixed
 thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 10), which its
 stamps record. Results go to `build/`.
 
