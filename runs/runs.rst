@@ -270,3 +270,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - \-
      - \-
      - ``top-routing.rst``; skew 88.6 ps; sign-off fails clocks
+   * - top-route-7
+     - e475453
+     - ashfall_npml
+     - ECO round 3, SLVT stage, GDS, views; flat timing; partial sign-off
+     - +6.7 (flat, SS)
+     - 0.0 (flat, SS)
+     - -14.3 (flat, SS)
+     - 0
+     - \-
+     - \-
+     - ``top-routing.rst``; clocks pass, hold misses at scan inputs

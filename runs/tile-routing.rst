@@ -303,3 +303,14 @@ same figures:
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+The release bars were applied again at ``e475453`` (``signoff run
+signoff/npml_tile.toml --release -j 4``, 71 minutes beside the top's third
+ECO round), on the same database:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4269 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS npml_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults

@@ -741,3 +741,61 @@ of its registers would pass the tree's latest. A dry run on the finished
 top-route-6 moved the mean from 554.4 to 573.9 ps in two rounds, against a
 latest port register at 621.4 ps, and so within the 52 ps that the round aims
 at.
+
+top-route-7: the third ECO round
+--------------------------------
+
+``eco3`` ran on top-route-6's second-round database (flow ``e475453``,
+3,852 s at 10 threads beside the tile's sign-off run): 4 slew buffers, 54
+stages behind leaf buffers in two rounds, one cell resized for setup and 60
+hold buffers, 235 nets rerouted (359, 42, 36 and 0 violations).
+
+.. code-block:: text
+
+   clock-pin slew: lo_set_in[5]$_DFF_P_/CLK 90.7 ps
+   clock-pin slew: u_best_state.delay_decisions[19]$_DFF_P_/CLK 202.4 ps
+   clock-pin slew: u_best_state.delay_decisions[49]$_DFF_P_/CLK 159.6 ps
+   clock-pin slew: u_best_state.gather_decisions[20]$_DFF_P_/CLK 91.4 ps
+   port registers round 0: 540 registers, mean 554.4 ps, latest 621.4 ps, earliest 539.6 ps
+   port registers round 2: 540 registers, mean 573.9 ps, latest 621.4 ps, earliest 568.8 ps
+   port registers: 54 stages, latest 621.4 ps against a mean of 573.9
+
+The sign-off groups that judge clocks and slack were run on the finished
+top-route-7 (``signoff run signoff/ashfall_npml.toml --only
+clocks,slack,electrical,rebuilt,corners,parasitics,sdc -j 6`` at ``788aa6a``;
+a partial run, so no sign-off). ``clocks`` now passes, 16 of 16. Hold fails
+at scan inputs, two endpoints at SS and one at TT and FF (shift gives the
+same):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  parasitics   3 of 3 items passed, 116 s
+   PASS  electrical   13 of 13 items passed, 116 s
+   FAIL  slack        30 of 36 items passed, 116 s
+   fail hold/func/SS: -0.01425 ns (at least 0), u_thru_bus.south_valid$_DFF_P_/QN to u_thru_bus.south_data[72]$_DFF_P_/SI; 2 of 6832 endpoints miss, by 0.02576 ns in all
+   fail hold/func/TT: -0.012812 ns (at least 0), lo_set_in[0]$_DFF_P_/QN to lo_set_in[5]$_DFF_P_/SI; 1 of 6832 endpoints miss, by 0.01281 ns in all
+   fail hold/func/FF: -0.012982 ns (at least 0), lo_set_in[0]$_DFF_P_/QN to lo_set_in[5]$_DFF_P_/SI; 1 of 6832 endpoints miss, by 0.01298 ns in all
+   PASS  corners      11 of 11 items passed, 116 s
+   PASS  clocks       16 of 16 items passed, 254 s
+   PASS  sdc          21 of 21 items passed, 254 s
+   figures: period_ns=1.25 setup_slack_ns=0.006735 hold_slack_ns=-0.01425
+
+Flat timing of top-route-7 (``make flat-timing`` at ``788aa6a``) gives the
+same hold misses (-14.3, -12.8 and -13.0 ps at SS, TT and FF), setup +6.7 /
++64.8 / +82.5 ps, the loop +33.7 / +346.9 / +518.5 ps, and a skew of
+112.6 ps at SS against 100 (81.3 ps at TT). The latest register is now
+``lo_set_in[5]`` at 654.1 ps, where it was inside the 628 ps of the tree
+before.
+
+The worst endpoints are the scan inputs of ``lo_set_in[5]``, one of the
+four registers that got a slew buffer, and of ``u_thru_bus.south_data[72]``,
+a port register of the through bus. The round repaired hold with the new
+buffers' nets unextracted. The slew buffer's input still sees the slow edge
+of its branch net, so its real delay is likely longer than the repair
+counted, and its clock arrives 26 ps after the tree's latest register. A
+register on a long branch net needs its clock from a leaf near it instead,
+which leaves the slow wire to a buffer input. The through-bus endpoint was
+not traced. The next steps are that reconnection, a hold repair on the
+extraction of the result (a round of the same kind as ``eco2``), and then a
+full sign-off run of both levels on one commit.

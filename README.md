@@ -24,7 +24,9 @@ registers see up to 199.8 ps of clock slew at TT (limit 60), and the latest
 register on a port path lies 65.4 ps after the mean of those registers
 (limit 62.5). Flat timing of top-route-6 meets setup, hold, the cross-tile
 loop and the skew limit at SS, TT and FF. A third ECO round for the two clock
-misses (top-route-7) is described under Open. Figures come from the runs and
+misses gave top-route-7, which passes `clocks` in a partial run and misses
+hold by up to 14.3 ps at scan inputs and flat skew by 12.6 ps (see Open); the build in `build/` and
+the committed views are top-route-7's. Figures come from the runs and
 commits named in each row, whose records are in `runs/`. The flow and
 documents are those of the commit that carries this README.
 
@@ -37,8 +39,8 @@ documents are those of the commit that carries this README.
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `996ed6a` |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `996ed6a` |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `b2b5cb7` (as tile-route-6) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record included) at `ff0ee78` | tile-route-7 at `b2b5cb7` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 groups pass (DRC, LVS, slack, goals among them), `clocks` fails (clock-pin slew at TT 199.8 ps at 4 registers against 60; port-register spread 65.4 ps against 62.5); setup +6.8 ps (SS), hold +4.6 ps (FF) on the tile views; figures recorded in `runs/signoff.csv` | top-route-6 at `4134853` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record within its bars) | tile-route-7: full run at `b2b5cb7`, `--release` at `e475453` |
+| top sign-off | SIGNOFF PASS | top-route-6, full run: SIGNOFF FAIL, 29 groups pass (DRC, LVS, slack, goals among them), `clocks` fails (clock-pin slew at TT 199.8 ps at 4 registers against 60; port-register spread 65.4 ps against 62.5); setup +6.8 ps (SS), hold +4.6 ps (FF) on the tile views; figures recorded in `runs/signoff.csv`. Top-route-7, partial run: `clocks` passes, hold -14.3 ps (SS) at scan inputs | top-route-6 at `4134853`; top-route-7 at `788aa6a` |
 | cross-tile loop | meets setup at 800 MHz | flat timing: setup +33.9 ps (SS), +347.0 ps (TT), +518.6 ps (FF); hold +158.7 / +115.7 / +89.7 ps | flat timing of top-route-6 finished, at `4134853` |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +6.8 ps (SS), +78.1 ps (TT), +94.7 ps (FF); hold +5.1 ps (SS), +6.3 ps (TT), +4.5 ps (FF) | flat timing of top-route-6 finished, at `4134853` |
 | core-clock skew, all registers | at most 100 ps | 88.6 ps at SS, 92.3 ps at TT, 93.0 ps at FF (flat, with SPEF) | flat timing of top-route-6 finished, at `4134853` |
@@ -93,8 +95,17 @@ Open:
   alone (see the table). A third ECO round for those two misses
   (`flow/top_eco3.tcl`, commit `e475453`) buffers each register with a slow
   clock edge and moves the earliest port registers later, so that their
-  mean rises; its build is run top-route-7 (`runs/top-routing.rst`). Both
-  levels must then pass a full run on one commit, with `--record`.
+  mean rises. Its build, top-route-7, passes `clocks` (16 of 16) and misses
+  hold at scan inputs: -14.3 ps at SS, -12.8 ps at TT and -13.0 ps at FF
+  (`lo_set_in[5]` and `u_thru_bus.south_data[72]`), in the partial run of
+  `clocks,slack,electrical,rebuilt,corners,parasitics,sdc` at `788aa6a` and
+  in flat timing. Flat timing also reads the skew at 112.6 ps at SS
+  against 100: `lo_set_in[5]` now arrives at 654.1 ps, since its new slew
+  buffer still takes the slow edge of the long branch net at its input, and
+  the round repaired hold before its new nets were extracted. That register
+  needs a clock from a leaf near it rather than a buffer of its own; then a
+  hold repair on extraction, and a full run of both levels on one commit
+  with `--record` (`runs/top-routing.rst`, `signoff/pending`).
 * The two surviving control mutants are not equivalent (`formal/`, `make
   mutant-proofs`, which fails as it must; `make mutant-counterexamples`).
   Top mutant 96 (`rtl/axi_regs.sv`, `entry_data` loaded outside WRITE_TAKE)
