@@ -172,8 +172,10 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `f2e740e` with an empty HOME it passed in 31.8 minutes (`996ed6a`
-took 27.6); on an idle machine `f074db5` took 16.6 minutes.
+of commit `5bbc8a6` with an empty HOME it passed in 31.1 minutes, beside a
+layout run and two sign-off runs (`f2e740e` took 31.8); on an idle machine
+`f074db5` took 16.6 minutes. Later commits change views, records and
+documents only.
 
 `make -k signoff` rebuilds both levels to GDS with their views, runs the
 sign-off command on each and then the own checks (`own-checks`). Other
