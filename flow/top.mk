@@ -201,10 +201,28 @@ $(TOP_DIR)/eco3.sha256: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef flow/common.tcl
 $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sha256
 	$(call run_stage,$(TOP),eco3,$(OPENROAD) flow/top_eco3.tcl)
 
+# A fourth round, eco4, repairs setup and hold on the third round's
+# extraction, and gives slow drivers of the register tree a stronger cell
+# (flow/top_eco4.tcl).
+.NOTINTERMEDIATE: $(TOP_DIR)/eco3_extract.sha256 $(TOP_DIR)/eco3.spef $(TOP_DIR)/eco4.sha256 $(TOP_DIR)/eco4.odb
+
+$(TOP_DIR)/eco3_extract.sha256: $(TOP_DIR)/eco3.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/extract.tcl FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco3.spef: $(TOP_DIR)/eco3_extract.sha256
+	$(call run_stage,$(TOP),eco3_extract,EXTRACT_INPUT=eco3 $(OPENROAD) flow/extract.tcl)
+
+$(TOP_DIR)/eco4.sha256: $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco3.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/top_eco4.tcl \
+  flow/eco_steps.tcl constraints/$(TOP).func.sdc FORCE
+	$(stamp)
+
+$(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sha256
+	$(call run_stage,$(TOP),eco4,$(OPENROAD) flow/top_eco4.tcl)
+
 # Paths from the tiles' outputs get SLVT cells where their slack on the
 # views is short of the allowance (flow/top_vt.tcl); the top finishes from
 # that database.
-$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco3.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
+$(TOP_DIR)/vt.sha256: $(TOP_DIR)/eco4.odb flow/common.tcl flow/$(TOP).cfg.tcl flow/top_vt.tcl \
   flow/top_vt_apply.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 

@@ -10,9 +10,9 @@ source flow/common.tcl
 # it is.
 # Extraction drops the router's patches from the database in memory, so this
 # session only chooses the cells and writes them to vt_swaps.tcl, and
-# flow/top_vt_apply.tcl swaps them in a fresh copy of the third ECO round's database.
+# flow/top_vt_apply.tcl swaps them in a fresh copy of the fourth ECO round's database.
 set ::clock_tree_built 1
-load_design $build/eco3.odb
+load_design $build/eco4.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/vt_input.spef

@@ -1,11 +1,11 @@
 source flow/common.tcl
 
 # The cells that flow/top_vt.tcl chose on the extracted top take their SLVT
-# flavour in a fresh copy of the third ECO round's database, which keeps every patch of
+# flavour in a fresh copy of the fourth ECO round's database, which keeps every patch of
 # the router.
 source $build/vt_swaps.tcl
 set db [ord::get_db]
-read_db $build/eco3.odb
+read_db $build/eco4.odb
 set block [ord::get_db_block]
 set swapped 0
 foreach entry $vt_swaps {
