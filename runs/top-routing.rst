@@ -799,3 +799,46 @@ which leaves the slow wire to a buffer input. The through-bus endpoint was
 not traced. The next steps are that reconnection, a hold repair on the
 extraction of the result (a round of the same kind as ``eco2``), and then a
 full sign-off run of both levels on one commit.
+
+top-route-8: the fourth ECO round
+---------------------------------
+
+The clock paths of both hold misses on top-route-7 were traced on its
+finished database and extraction (``report_checks -format
+full_clock_expanded`` at SS). The slew buffer of ``lo_set_in[5]`` was not the
+slow stage. Its input net comes from ``clock_eco_319``, a BUFx2 stage of the
+first ECO round that drives the slew buffers of ``lo_set_in[5]`` and
+``u_best_state.gather_decisions[20]``, which lie far apart:
+
+.. code-block:: text
+
+    cap   slew  delay   time
+    0.7    9.8   19.3  528.3 ^ clock_eco_315/Y (BUFx2_ASAP7_75t_L)
+   19.0  123.8   64.7  593.0 ^ clock_eco_319/Y (BUFx2_ASAP7_75t_L)
+    0.5   16.8   61.0  654.0 ^ clock_slew_0/Y (BUFx4_ASAP7_75t_L)
+         16.8    0.0  654.0 ^ lo_set_in[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The capture clock of ``u_thru_bus.south_data[72]`` passes ``clock_port_10``,
+one of the third round's port stages, whose output net had no wire when that
+round repaired hold (11 loads, 65.2 ps of slew at SS on extraction).
+
+The fourth round (``flow/top_eco4.tcl``) reads the third round's database
+with its extraction. A register-tree buffer whose output edge is slower than
+80 ps at SS becomes a BUFx4 in place, which keeps its nets and so their
+extracted wires. Only ``clock_eco_319`` qualified. Setup and hold are then
+repaired on that timing, with the ECO's margins of 5 ps.
+
+.. code-block:: text
+
+   clock driver clock_eco_319: 123.8 ps at SS, resized to BUFx4
+   late register: 618.9 ps, u_best_state.flags[44]$_SDFF_PN0_/CLK, slew 8.8 ps
+   late register: 622.8 ps, u_best_state.gather_decisions[20]$_DFF_P_/CLK, slew 13.8 ps
+   late register: 629.9 ps, lo_set_in[5]$_DFF_P_/CLK, slew 14.1 ps
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -14.250 | -14.250 | u_thru_bus.south_data[72]$_DFF_P_/SI
+   final |       0 |       8 |            0 |    +0.0% |   5.040 |   0.000 | sectors[5]$_SDFFE_PN0P_/SI
+   eco4: rerouting 18 nets
+
+The registers of the session's timing then lie between 541.4 and 629.9 ps
+at SS, where ``lo_set_in[5]`` was at 654.0 ps.
