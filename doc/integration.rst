@@ -10,16 +10,23 @@ the SoC needs to place, clock, constrain, power, test and assemble it.
 
 Every figure names the run it comes from:
 
-* Run top-route-4 is the finished top (commit ``986a401``, after its ECO and
-  SLVT stage). Its sign-off run times the top on the tile's views.
-* Run tile-route-6 is the finished tile (commit ``7ac5b04``) with its sign-off
-  run.
-* Flat timing of top-route-4 times both finished levels flat, each with the
+* Run top-route-8 is the finished top (commit ``09d5a1d``, after its fourth
+  ECO round and SLVT stage). Its sign-off run, made at commit ``d792231``,
+  times the top on the tile's views.
+* Run tile-route-7 is the finished tile (commit ``aff62c6``) with its sign-off
+  run, made at commit ``d792231``.
+* Flat timing of top-route-8 times both finished levels flat, each with the
   SPEF of its own extraction.
 
-The block is not signed off. The tile passes its sign-off run, and the top's
-sign-off run is open on DRC alone, with markers inside the SRAM outlines (see
-`SRAM cells to merge`_).
+A few figures were not rerun on these builds and still name run top-route-4
+(commit ``986a401``), the top built on tile-route-6.
+
+The block is signed off. Both sign-off runs at ``d792231`` end in SIGNOFF
+PASS. The top's run passes 30 groups, and its frozen, antenna, faults and
+record groups are not applicable. The tile's run passes 28 groups, with frozen,
+macros, antenna, levels, faults and record not applicable. Flat timing of
+top-route-8 meets setup and hold at every corner in both modes, and the 100 ps
+skew limit at every corner.
 
 Pins
 ----
@@ -39,7 +46,7 @@ and ``s_axi_araddr`` bits 1 and 0, both ``prot`` inputs and ``s_axi_wstrb``)
 sit at the north-west corner and may be tied.
 
 This table, the supply table and the SRAM table below are generated from the
-finished database of run top-route-4 and pasted unchanged. The command, from
+finished database of run top-route-8 and pasted unchanged. The command, from
 the project root, is::
 
   PIN_DB=build/ashfall_npml/final.odb PIN_OUT=pin_table.rst \
@@ -126,35 +133,38 @@ clock        period (ns)  pin                   uncertainty (ps)   derate
 
 The constraints take the two pins as exactly aligned. Any offset between them
 must fit in the 8 ps of hold uncertainty, and the thinnest crossing keeps
-5.1 ps of hold beyond that at SS (``read_data[18]`` to ``s_axi_rdata[18]``,
-``clk`` to ``axi_clk``, flat timing of top-route-4). An ``axi_clk`` that lags
-``clk`` at the pins eats that margin first.
+13.6 ps of hold beyond that at SS (``read_data[32]`` to
+``u_axi_regs.snapshot[0]``, ``clk`` to ``axi_clk``, flat timing of
+top-route-8). An ``axi_clk`` that lags ``clk`` at the pins eats that margin
+first.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The sign-off run of top-route-4 gives the clock arrival at each of the top's
+The sign-off run of top-route-8 gives the clock arrival at each of the top's
 own registers, midway between its early and late arrival, with the tiles as
-views. Flat timing of top-route-4 gives the late arrival (with the 5% derate)
+views. Flat timing of top-route-8 gives the late arrival (with the 5% derate)
 at every register of both levels, tiles included. All figures are in ps from
 the edge at the clock pin.
 
 ===========  ======  ======================================  =========================================
 clock        corner  top's own registers (sign-off)          every register of both levels (flat)
 ===========  ======  ======================================  =========================================
-``clk``      SS      492.0 to 577.0, mean 508.1 (2,118)      523.5 to 613.5 (35,478)
-``clk``      TT      370.2 to 446.6, mean 383.9 (2,118)      not run
-``clk``      FF      300.3 to 373.8, mean 315.1 (2,118)      319.4 to 403.0 (35,478)
-``axi_clk``  SS      535.7 to 541.0, mean 538.2 (170)        not reported
-``axi_clk``  TT      385.1 to 390.3, mean 387.6 (170)        not run
-``axi_clk``  FF      296.6 to 301.8, mean 299.1 (170)        not reported
+``clk``      SS      508.0 to 592.3, mean 525.5 (2,118)      540.8 to 628.8 (35,478)
+``clk``      TT      384.3 to 443.1, mean 395.6 (2,118)      408.6 to 490.6 (35,478)
+``clk``      FF      312.6 to 365.4, mean 323.1 (2,118)      332.2 to 413.1 (35,478)
+``axi_clk``  SS      513.8 to 519.5, mean 516.8 (170)        not reported
+``axi_clk``  TT      369.4 to 375.2, mean 372.5 (170)        not reported
+``axi_clk``  FF      284.5 to 290.3, mean 287.6 (170)        not reported
 ===========  ======  ======================================  =========================================
 
 The flops of each tile spread over 35.8 ps at SS and 23.5 ps at FF (flat
-timing of top-route-4), and the sixteen tile clock pins lie between
-330.4 and 342.8 ps at SS on extraction (12.4 ps, run top-route-4). The six
-SRAM clock pins are fed from the register tree and arrive between 537.4 and
-592.8 ps at SS (flat timing of top-route-4), inside the registers' spread.
+timing of top-route-4, not rerun on top-route-8), and the sixteen tile clock
+pins lie between 347.6 and 363.8 ps at SS on extraction (16.2 ps, run
+top-route-8). The six SRAM clock pins are fed from the
+register tree and arrive between 523.4 and 563.4 ps at SS (flat timing of
+top-route-8). Decision banks 1 and 3 lie inside the registers' spread, and the
+two set SRAMs and banks 0 and 2 arrive before its earliest register.
 
 Skew
 ~~~~
@@ -169,15 +179,17 @@ apart. The nominal figure is the same spread without the derate.
 ======  =========  ===========  ==========  ===========================================
 corner  registers  skew (ps)    nominal     earliest and latest register
 ======  =========  ===========  ==========  ===========================================
-SS      35,478     90.0         85.1        ``u_traceback.train_vector[0]`` 523.5,
-                                            ``u_best_state.gather_decisions[0]`` 613.5
-FF      35,478     83.5         78.3        ``u_thru_bus.south_data[189]`` 319.4,
-                                            ``u_tile_7/u_adapt.delta_p2_13[3]`` 403.0
+SS      35,478     88.0         84.3        ``u_traceback.slot[6]`` 540.8,
+                                            ``lo_set_in[5]`` 628.8
+TT      35,478     82.0         76.3        ``lo_set_in[19]`` 408.6,
+                                            ``u_tile_14/u_adapt.delta_p2_13[3]`` 490.6
+FF      35,478     80.8         75.6        ``lo_set_in[19]`` 332.2,
+                                            ``u_tile_14/u_adapt.delta_p2_13[3]`` 413.1
 ======  =========  ===========  ==========  ===========================================
 
-All figures are from flat timing of top-route-4. ``axi_clk`` has no skew
-limit of its own, and its 170 registers lie within 5.3 ps of each other at
-every corner (sign-off run of top-route-4).
+All figures are from flat timing of top-route-8. ``axi_clk`` has no skew
+limit of its own, and its 170 registers lie within 5.8 ps of each other at
+every corner (sign-off run of top-route-8).
 
 Resets
 ------
@@ -233,12 +245,11 @@ Port budgets
 
 Every port delay counts from the clock at a reference register of the block,
 the one whose arrival is nearest the mean of the top's own registers of that
-clock (``u_best_state.delay_decisions[91]`` for ``clk`` and
-``u_axi_regs.staging[22]`` for ``axi_clk`` in run top-route-4). At the clock
-pin the SoC therefore sees each budget shifted by the mean insertion delay of
-the table above. A maximum input delay is the latest the SoC may deliver data
-to the pin, and a maximum output delay the part of the cycle that the SoC
-takes after the pin. Every minimum is 0, so inputs must hold until the
+clock (``row_h1[5]`` for ``clk`` and ``s_axi_rdata[29]`` for ``axi_clk`` at
+SS in the sign-off run of top-route-8). At the clock pin the SoC therefore
+sees each budget shifted by the mean insertion delay of the table above. A
+maximum input delay is the latest the SoC may deliver data to the pin, and a
+maximum output delay the part of the cycle that the SoC takes after the pin. Every minimum is 0, so inputs must hold until the
 reference register's clock edge.
 
 The budgets in use (``func``, with the scan enable at 0) are in ps.
@@ -267,10 +278,10 @@ Both modes assume the same environment at the pins:
 * Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_R``.
 * Every output drives 3.0 fF.
 
-On these assumptions the sign-off run of top-route-4 met setup by 49.2 ps at SS
-and hold by 4.9 ps at SS and 1.8 ps at FF with the tiles as views, and flat
-timing of top-route-4 met setup by 20.4 ps at SS and 115.7 ps at FF and hold
-by 5.1 ps at SS and 3.1 ps at FF.
+On these assumptions the sign-off run of top-route-8 met setup by 6.8 ps at SS
+and hold by 5.1 ps at SS and 3.1 ps at FF with the tiles as views, and flat
+timing of top-route-8 met setup by 6.8 ps at SS, 65.5 ps at TT and 83.2 ps at
+FF and hold by 5.1 ps at SS, 7.5 ps at TT and 3.1 ps at FF.
 
 Power
 -----
@@ -312,7 +323,7 @@ own, 43.2 um apart in x, and every 43.2 um in y, and VSS is staggered from VDD
 by one strap pair in x and half a pitch in y. A bump is a 16 um pad, so it
 feeds its strap at its centre and 6 um either side along it. The points are
 generated from the top's grid by ``scripts/feed_points.tcl`` into
-``signoff/ashfall_npml.power.toml``, and the sign-off run of top-route-4 used
+``signoff/ashfall_npml.power.toml``, and the sign-off run of top-route-8 used
 these 240 points a rail.
 
 ====  =====  =================================  ==================================  ======
@@ -337,13 +348,13 @@ each SRAM at 2 mW.
 ======  ====  =====  ===============  ================================================  ============
 level   rail  share  drop             worst place                                       run
 ======  ====  =====  ===============  ================================================  ============
-top     VDD   2%     1.458%, 10.2 mV  ``clkbuf_1_1_0_clk_regs`` (222.372, 212.49)       top-route-4
-top     VSS   2%     1.214%, 8.5 mV   ``u_traceback.g_bank[1].u_ram.u_macro``           top-route-4
-tile    VDD   1%     0.067%, 0.47 mV  ``clkbuf_0_clk_regs`` (25.596, 49.95)             tile-route-6
-tile    VSS   1%     0.053%, 0.37 mV  ``delaybuf_1_clk`` (60.426, 45.36)                tile-route-6
+top     VDD   2%     1.450%, 10.2 mV  ``clkload136`` (436.59, 173.07)                   top-route-8
+top     VSS   2%     1.219%, 8.5 mV   ``u_traceback.g_bank[1].u_ram.u_macro``           top-route-8
+tile    VDD   1%     0.067%, 0.47 mV  ``clkbuf_0_clk_regs`` (25.596, 49.95)             tile-route-7
+tile    VSS   1%     0.053%, 0.37 mV  ``delaybuf_1_clk`` (60.426, 45.36)                tile-route-7
 ======  ====  =====  ===============  ================================================  ============
 
-Adding the worst VDD figures of both levels gives 1.53% against the 3%.
+Adding the worst VDD figures of both levels gives 1.52% against the 3%.
 
 Power by workload
 ~~~~~~~~~~~~~~~~~
@@ -357,8 +368,8 @@ run.
 ============  ============  ========  ========  ========  =========  =========  ========
 level         run           total     tiles     SRAMs     own cells  clock      energy
 ============  ============  ========  ========  ========  =========  =========  ========
-one tile      tile-route-6  3.56                          3.56       1.02       27.7 nJ
-whole block   top-route-4   93.11     56.94     25.71     10.46      3.31       725.4 nJ
+one tile      tile-route-7  3.56                          3.56       1.02       27.7 nJ
+whole block   top-route-8   93.58     56.94     25.71     10.93      3.72       729.0 nJ
 ============  ============  ========  ========  ========  =========  =========  ========
 
 Power is in mW, and the clock column is the clock network's share as each
@@ -386,8 +397,8 @@ M1 to M4   inside the SRAMs, with their pins and supply bars on M4
 M5 to M9   power straps, the M8 and M9 mesh across the whole block
 =========  ==============================================================
 
-Routed wire of run top-route-4 by layer, in um: M2 96,970, M3 182,113,
-M4 49,962, M5 64,047, M6 49,660, M7 23,125, none on M1, M8 or M9.
+Routed wire of run top-route-8 by layer, in um: M2 95,943, M3 181,873,
+M4 49,326, M5 64,007, M6 50,785, M7 24,291, none on M1, M8 or M9.
 
 Inside the block:
 
@@ -418,12 +429,13 @@ reset             none, both resets leave the stages alone
 idle              ``thru_out_data`` holds its last value while the valid is low
 flush             two cycles with ``thru_in_valid`` low
 corridor          M7, x 207.296 to 231.424 um (24.128 um), from the floorplan of
-                  run top-route-4
+                  run top-route-8
 pins              south ``thru_in_*`` and north ``thru_out_*``, x 207.376 to
                   231.312 um, on M5 and M7 (see the pin table)
 budgets           625 ps in and 625 ps out on ``clk``
-thinnest hold     +3.1 ps at FF (``u_thru_bus.south_data[44]`` to
-                  ``thru_out_data[64]``, flat timing of top-route-4)
+thinnest hold     +14.3 ps at SS (``u_thru_bus.south_valid`` to
+                  ``u_thru_bus.south_data[72]``), at least +5.1 ps at FF
+                  (flat timing of top-route-8)
 ================  ===================================================================
 
 The data registers of each stage are clock-gated by the valid they belong to,
@@ -453,10 +465,10 @@ chain  ports                               clock        length  polarity
 7      ``scan_in[7]`` and ``scan_out[7]``  ``axi_clk``  170     non-inverting
 =====  ==================================  ===========  ======  =============
 
-The lengths are those of the scan shift simulation of top-route-4, which
-traced 35,648 scan flops, all on chains, and passed on every chain. A tile's
-chains are 1,042 and 1,043 flops long, and its second chain inverts
-(tile-route-6), so each of chains 0 to 3 passes four inversions.
+The lengths are those of the scan shift simulation of top-route-8, which
+traced 35,648 scan flops, all on chains, and passed on every chain. A tile's chains are 1,042 and 1,043
+flops long, and its second chain inverts (scan shift simulation of
+tile-route-7), so each of chains 0 to 3 passes four inversions.
 
 Test settings:
 
@@ -498,15 +510,14 @@ u_traceback.g_bank[2].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 131.
 u_traceback.g_bank[3].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 84.816   403.596, 84.816   8.360 x 42.000
 ===================================  ===============  ===========  ================  ================  ==============
 
-The full sign-off run of top-route-4 read a GDS that still carried the
-abstracts' shapes, and its DRC found 136 markers of M4.S.2 (M4 end-to-end
-spacing, 40 nm) between the abstracts' own pins and supply strips, all inside
-the SRAM outlines. Streamed with the SRAM cells empty, the same layout passes
-DRC (317 of 1,584 windows, ``--seed 2``) and LVS, with the SRAMs checked as
-their LEF pins against the block's wires. The spacing between the real
-memory layouts and the block's routing at their pin edges can only be checked
-on the merged layout, so DRC of the SRAM surroundings is part of the SoC's
-assembly check.
+The sign-off run of top-route-8 read the GDS with the SRAM cells empty and
+took both SRAM masters as black boxes, checked as their LEF pins against the
+block's wires. Its DRC ran on 317 of the die's 1,584 windows and found no
+judged marker (149,184 markers lie in the 16 rules that stock blocks break too
+and are not judged), and LVS passed. The spacing between the real memory
+layouts and the block's routing at their pin edges can only be checked on the
+merged layout, so DRC of the SRAM surroundings is part of the SoC's assembly
+check.
 
 What was not analysed
 ---------------------

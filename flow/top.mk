@@ -99,6 +99,9 @@ place-$(TOP): $(TOP_DIR)/place.odb $(TOP_DIR)/reports/check_place.txt $(TOP_DIR)
 check-floorplan-npml_tile: $(BUILD)/npml_tile/reports/check_floorplan.txt ;
 check-final-%: $(BUILD)/%/reports/check_final.txt ;
 
+# The report stays as the check's record.
+.NOTINTERMEDIATE: $(TOP_DIR)/reports/check_final.txt $(BUILD)/npml_tile/reports/check_final.txt
+
 # The same check on a copy of the finished top whose scan chain 5 is cut at
 # its input port must fail on that chain.
 check-final-broken: $(TOP_DIR)/final.odb scripts/check_floorplan.tcl

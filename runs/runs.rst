@@ -281,3 +281,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - \-
      - \-
      - ``top-routing.rst``; clocks pass, hold misses at scan inputs
+   * - top-route-8
+     - 09d5a1d
+     - ashfall_npml
+     - ECO round 4, SLVT stage, GDS, views; flat timing; full sign-off at d792231
+     - +6.8 (flat, SS)
+     - 0.0 (flat, SS)
+     - +3.1 (flat, FF)
+     - 0
+     - 0
+     - \-
+     - ``top-routing.rst``; SIGNOFF PASS (30 groups); skew 88.0 ps

@@ -314,3 +314,20 @@ ECO round), on the same database:
    PASS  goals        1 of 1 items passed, 0 s
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS npml_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The full run with ``--record`` was made once more at ``d792231``, the commit
+of the top's signed-off run, on the same database (``signoff run
+signoff/npml_tile.toml --record -j 3``, 84 minutes beside the top's run).
+Every figure equals the earlier runs':
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1409 s
+   PASS  clocks       10 of 10 items passed, 4202 s
+   PASS  gatesim      20 of 20 items passed, 4799 s
+   PASS  drc          3 of 3 items passed, 4861 s
+   PASS  mutants      2 of 2 items passed, 4942 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record

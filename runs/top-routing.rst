@@ -842,3 +842,55 @@ repaired on that timing, with the ECO's margins of 5 ps.
 
 The registers of the session's timing then lie between 541.4 and 629.9 ps
 at SS, where ``lo_set_in[5]`` was at 654.0 ps.
+
+The round ran on top-route-7's third-round database at flow ``09d5a1d``
+(3,627 s at 10 threads, 57 minutes of it in the router: 53, 23, 22 and 0
+violations over four iterations). The SLVT stage, the finish and the views
+followed, and the views were committed at ``4f10b16``.
+
+Sign-off
+~~~~~~~~
+
+The full run with ``--record`` on top-route-8 (``signoff run
+signoff/ashfall_npml.toml --record -j 8`` at ``d792231``, 81 minutes beside
+the tile's run at the same commit) gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 172 s
+   PASS  lvs          7 of 7 items passed, 768 s
+   PASS  clocks       16 of 16 items passed, 1461 s
+   PASS  power        4 of 4 items passed, 1627 s
+   PASS  bench        14 of 14 items passed, 2108 s
+   PASS  routing      6 of 6 items passed, 2637 s
+   PASS  ir           2 of 2 items passed, 2781 s
+   PASS  mutants      2 of 2 items passed, 3295 s
+   PASS  drc          3 of 3 items passed, 4610 s
+           note: the deck ran on 317 of the die's 1584 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_bits_per_cycle=2 synth_cells=9442 die_area_um2=1.54e+05 core_area_um2=1.523e+05 cell_area_um2=2680.8 wire_length_um=4.6623e+05 power_mw=93.579 period_ns=1.25 setup_slack_ns=0.006805 hold_slack_ns=0.00309 timed_endpoints=14286 exceptions=10 excepted_endpoints=8 max_delays_ns=13.75
+   SIGNOFF PASS ashfall_npml: 30 passed; not applicable: frozen, antenna, faults, record
+
+=============================  ==============  ===============
+figure                         top-route-7     top-route-8
+=============================  ==============  ===============
+setup, SS / TT / FF (ps)       +6.7 / +64.8 /  +6.8 / +65.5 /
+                               +82.5           +83.2
+hold, SS / TT / FF (ps)        -14.3 / -12.8 / +5.1 / +7.5 /
+                               -13.0           +3.1
+flat skew, SS / TT / FF (ps)   112.6 / 81.3 /  88.0 / 82.0 /
+                               80.1            80.8
+clock-pin slew at TT (ps)      pass            44.2
+loop setup, SS (ps)            +33.7           +33.7
+=============================  ==============  ===============
+
+The hold figures are those of sign-off, and flat timing of top-route-8
+(``make flat-timing FLAT_JOBS=3``) gives the same setup and hold at every
+corner in both modes, the loop at +33.7 / +346.9 / +518.5 ps (hold +158.7 /
++115.7 / +89.7) and the skew above, with ``lo_set_in[5]`` still the latest
+register at SS (628.8 ps) and ``u_traceback.slot[6]`` the earliest (540.8).
+The own checks pass on the same databases: scan shift at both levels, the
+four-state run, the SLVT share (6.5% of 427,168 cells) and the final checks.

@@ -9,58 +9,57 @@ its four branches' predictor sets and its one-cycle add-compare-select. The top
 write-back over two SRAMs, an AXI4-Lite register file and a 256-bit through bus.
 It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
-![Finished top level](runs/img/ashfall_npml_final6.png)
+![Finished top level](runs/img/ashfall_npml_final8.png)
 
 *The finished top (438.75 x 351.0 um, M6 and M7 shown): the 4 x 4 tile array,
 the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
-top-route-6 after its ECO rounds and SLVT stage; the routed tile of run
+top-route-8 after its four ECO rounds and SLVT stage; the routed tile of run
 tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
-The design is **not signed off**. The tile is: its full sign-off run gives
-SIGNOFF PASS (run tile-route-7, at commit `b2b5cb7`, whose routed database is
-tile-route-6's). The top's full run on top-route-6 (at `4134853`) passes 29
-groups, DRC and the outline goal among them, and fails one, `clocks`: four
-registers see up to 199.8 ps of clock slew at TT (limit 60), and the latest
-register on a port path lies 65.4 ps after the mean of those registers
-(limit 62.5). Flat timing of top-route-6 meets setup, hold, the cross-tile
-loop and the skew limit at SS, TT and FF. A third ECO round for the two clock
-misses gave top-route-7, which passes `clocks` in a partial run and misses
-hold by up to 14.3 ps at scan inputs and flat skew by 12.6 ps (see Open); the build in `build/` and
-the committed views are top-route-7's. Figures come from the runs and
-commits named in each row, whose records are in `runs/`. The flow and
+Both levels are **signed off at commit `d792231`**. The full sign-off run of
+each level gives SIGNOFF PASS: the tile (run tile-route-7, whose routed
+database is tile-route-6's) passes 28 groups, and the top (run top-route-8,
+built by the flow of `09d5a1d`) passes 30, DRC, LVS, slack, clocks and the
+outline goal among them. Both runs wrote their figures to `runs/signoff.csv`.
+Flat timing of both finished levels meets setup, hold, the cross-tile loop
+and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
+same databases. Release 1.0 is not made, and the AXI set window has two known
+faults that the RTL here still carries (see Open). Figures come from the runs
+and commits named in each row, whose records are in `runs/`. The flow and
 documents are those of the commit that carries this README.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, CI run at `996ed6a` |
-| bit-exact against the model | every case | 12 model cases and 10 bench runs pass | `signoff --only bench`, CI run at `996ed6a` |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | `signoff --only coverage`, CI run at `996ed6a` |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each) | `signoff` mutants, CI run at `996ed6a` |
-| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7 `b2b5cb7` (as tile-route-6) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release`, SIGNOFF PASS (29 groups, record within its bars) | tile-route-7: full run at `b2b5cb7`, `--release` at `e475453` |
-| top sign-off | SIGNOFF PASS | top-route-6, full run: SIGNOFF FAIL, 29 groups pass (DRC, LVS, slack, goals among them), `clocks` fails (clock-pin slew at TT 199.8 ps at 4 registers against 60; port-register spread 65.4 ps against 62.5); setup +6.8 ps (SS), hold +4.6 ps (FF) on the tile views; figures recorded in `runs/signoff.csv`. Top-route-7, partial run: `clocks` passes, hold -14.3 ps (SS) at scan inputs | top-route-6 at `4134853`; top-route-7 at `788aa6a` |
-| cross-tile loop | meets setup at 800 MHz | flat timing: setup +33.9 ps (SS), +347.0 ps (TT), +518.6 ps (FF); hold +158.7 / +115.7 / +89.7 ps | flat timing of top-route-6 finished, at `4134853` |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +6.8 ps (SS), +78.1 ps (TT), +94.7 ps (FF); hold +5.1 ps (SS), +6.3 ps (TT), +4.5 ps (FF) | flat timing of top-route-6 finished, at `4134853` |
-| core-clock skew, all registers | at most 100 ps | 88.6 ps at SS, 92.3 ps at TT, 93.0 ps at FF (flat, with SPEF) | flat timing of top-route-6 finished, at `4134853` |
-| skew between tile clock pins | 30 ps | 16.2 ps at SS on extraction (347.6 to 363.8 ps) | top-route-6 `4134853`, finished |
-| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.45% from the bumps of the specification (sign-off) | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
-| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.5 mW, of which 82.7 mW in the sixteen tiles and six SRAMs | tile-route-7 `b2b5cb7`, top-route-6 `4134853` (sign-off) |
-| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, top sign-off at `d792231` |
+| bit-exact against the model | every case | 12 model cases and 10 bench runs pass | bench group of the top's sign-off at `d792231`; `make check-cases` in CI |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | coverage group of both sign-off runs at `d792231` |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each); survivors top 96 and tile 103 (see Open) | mutants group of both sign-off runs at `d792231` |
+| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7, sign-off at `d792231` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release` at `e475453`, SIGNOFF PASS (29 groups, record within its bars) | tile-route-7: full run at `d792231` (and `b2b5cb7`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +6.8 ps (SS), +65.5 (TT), +83.2 (FF); hold +5.1 ps (SS), +7.5 (TT), +3.1 (FF), on the tile views; clock-pin slew 44.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-8, full run at `d792231` (81 min at `-j 8`) |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +33.7 ps (SS), +346.9 ps (TT), +518.5 ps (FF); hold +158.7 / +115.7 / +89.7 ps | flat timing of top-route-8 finished, at `d792231` |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +6.8 ps (SS), +65.5 ps (TT), +83.2 ps (FF); hold +5.1 ps (SS), +7.5 ps (TT), +3.1 ps (FF) | flat timing of top-route-8 finished, at `d792231` |
+| core-clock skew, all registers | at most 100 ps | 88.0 ps at SS, 82.0 ps at TT, 80.8 ps at FF (flat, with SPEF, 35,478 registers) | flat timing of top-route-8 finished, at `d792231` |
+| skew between tile clock pins | 30 ps | 16.2 ps at SS on extraction (347.6 to 363.8 ps) | top-route-8 finished, its extraction |
+| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.45% from the bumps of the specification (sign-off) | tile-route-7 and top-route-8, sign-off at `d792231` |
+| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.6 mW, of which 82.7 mW in the sixteen tiles and six SRAMs, leakage 0.80 mW (SS and FF not run) | tile-route-7 and top-route-8, sign-off at `d792231` |
+| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-7 and top-route-8, sign-off at `d792231` |
 | tile views against flat timing | no target | setup through a tile output at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs 7.6, dec_out 10.0), against 27.9 ps before the views carried the clock transition; hold easier on the views in every class | `make view-compare` on top-route-4 finished (`fb8dcfa` scripts) |
-| SLVT share | at most 28% of all cells | 6.5% of 427,042 cells (16 tiles and the top) | `make vt-design` on tile-route-7 and top-route-6 |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
-| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top 0 (317 of 1,584 windows; the deck's stock markers 149,181), with the SRAM cells streamed empty | tile-route-7 `b2b5cb7`, top-route-6 `4134853` |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make own-checks` on tile-route-7 and top-route-6 |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make own-checks` at `4134853` |
+| SLVT share | at most 28% of all cells | 6.5% of 427,168 cells (16 tiles and the top) | `make vt-design` on tile-route-7 and top-route-8 |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-7 and top-route-8, sign-off at `d792231` |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top 0 (317 of 1,584 windows; the deck's stock markers 149,184), with the SRAM cells streamed empty | tile-route-7 and top-route-8, sign-off at `d792231` |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on tile-route-7 and top-route-8 |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` at `d792231` |
 | tile starting utilization | 58% | 57.2% core, 67% routed | tile-route-3 `ebe7368` |
 | die aspect, channels | 1.25, at most 12 um | 1.2500; 11.664 and 11.88 um | top floorplan `50de029` |
-| cells | about 365,000 | 368,370 at synthesis; 427,042 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-6 `4134853` |
+| cells | about 365,000 | 368,370 at synthesis; 427,168 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-8 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
+Closed: the sign-off of both levels (SIGNOFF PASS at `d792231`, top-route-8
+on tile-route-7), the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the NumPy model and its cases, the RTL of both levels, the
 testbench with 90% coverage at both levels (in CI), the constraints of both
 modes, the flow of both levels from synthesis to GDS with an ECO stage, the
@@ -88,24 +87,30 @@ stream now leaves the SRAM cells empty), the outline goal, and the flat
 setup, hold and skew misses of top-route-5, whose ECO had rerouted the
 branch nets above its new clock stages. Its ECO now places stages behind
 the leaf buffers and measures them again on extraction in a second round.
+Top-route-6 still failed `clocks` (clock-pin slew at four registers, and the
+spread of the port registers). A third round (`flow/top_eco3.tcl`) mended
+both and left hold misses of up to 14.3 ps at scan inputs, and flat skew of
+112.6 ps at SS, in top-route-7. The cause of both was traced on extraction:
+the third round had repaired hold before its new clock nets had wires, and a
+BUFx2 stage of the first round drove two slew buffers far apart with a
+124 ps edge. A fourth round (`flow/top_eco4.tcl`) gives such a driver a
+BUFx4 in place and repairs setup and hold on the third round's extraction (8
+hold buffers, 18 nets rerouted). Its build, top-route-8, is the one signed
+off.
 
 Open:
 
-* The top is not signed off. Its full run on top-route-6 fails `clocks`
-  alone (see the table). A third ECO round for those two misses
-  (`flow/top_eco3.tcl`, commit `e475453`) buffers each register with a slow
-  clock edge and moves the earliest port registers later, so that their
-  mean rises. Its build, top-route-7, passes `clocks` (16 of 16) and misses
-  hold at scan inputs: -14.3 ps at SS, -12.8 ps at TT and -13.0 ps at FF
-  (`lo_set_in[5]` and `u_thru_bus.south_data[72]`), in the partial run of
-  `clocks,slack,electrical,rebuilt,corners,parasitics,sdc` at `788aa6a` and
-  in flat timing. Flat timing also reads the skew at 112.6 ps at SS
-  against 100: `lo_set_in[5]` now arrives at 654.1 ps, since its new slew
-  buffer still takes the slow edge of the long branch net at its input, and
-  the round repaired hold before its new nets were extracted. That register
-  needs a clock from a leaf near it rather than a buffer of its own; then a
-  hold repair on extraction, and a full run of both levels on one commit
-  with `--record` (`runs/top-routing.rst`, `signoff/pending`).
+* Release 1.0 is not made. A fresh build of both levels with sign-off does
+  not fit in six hours on this machine yet. The top's build from synthesis
+  took 3.3 hours in top-route-5 (93.5 minutes of routing), and its four ECO
+  rounds take about an hour each at 10 threads (3,698, 3,337, 3,852 and
+  3,627 s), nearly all of it in the router's first two iterations, which
+  build every window of the die however few nets changed. The full sign-off
+  runs took 81 minutes (top, `-j 8`) and 84 minutes (tile, `-j 3`) side by
+  side. On the tile, a router start with one incremental iteration followed
+  by the repair iterations saved only the later iterations (54 minutes against
+  52 for the stock start, which stopped on a pin-access error), so a shorter
+  build needs fewer ECO rounds more than a faster start of the router.
 * The two surviving control mutants are not equivalent (`formal/`, `make
   mutant-proofs`, which fails as it must; `make mutant-counterexamples`).
   Top mutant 96 (`rtl/axi_regs.sv`, `entry_data` loaded outside WRITE_TAKE)
@@ -122,15 +127,18 @@ Open:
   that fails on this RTL (2 errors) and passes on that branch, where
   `axi_reset` and `axi_collide` pass too. It needs the top rebuilt from
   synthesis and is not merged. On the branch, that run no longer tells
-  mutant 96 from the design, and the mutant's `pin_search` case still does.
+  mutant 96 from the design, and the `pin_search` case still does, at cycle
+  18. Its trace shows a second fault: while the AXI reset pin is low and the
+  synchronizer has not yet put the domain in reset, the slave makes a set
+  write from the idle write channels with no handshake. The branch's bench
+  run `axi_reset_dropped_write` fails on the branch's RTL and on the mutant
+  alike (an entry that no transfer wrote reads 0x22468ace1 for 0x12468ace1),
+  so it is a listed miss there and does not kill the mutant. The RTL must
+  take a set write only at a handshake before the branch can be merged.
   Tile mutant 103 (stage 13's clock gate held open) changes `pm_out` and
   `pm_obs` in a cycle without a step after reset (5 cycles), and is proved
   equivalent only in cycles that carry a step (depth 8); that the top
   ignores those outputs in such cycles is argued, not proved.
-* Release 1.0 is not made. A fresh build of both levels with sign-off does
-  not yet fit in six hours on this machine: the top's build from synthesis
-  took 3.3 hours in top-route-5 (93.5 minutes of routing), and its two ECO
-  rounds took 1.9 hours in top-route-6, at 10 threads.
 
 Weaknesses that the own checks and the flow leave:
 
@@ -152,9 +160,17 @@ Weaknesses that the own checks and the flow leave:
 * The ECO's first round counts its clock stages on the edited netlist, whose
   new nets are not extracted, and a stage ahead of a single register on a
   branch net still reroutes that branch (top-route-6: 29 ps off one leaf's
-  clock). The second round measures the result on extraction and mends it,
-  and nothing measures the second round's own edits before sign-off and flat
-  timing do.
+  clock). Each later round measures the one before it on extraction and
+  mends what it finds. The fourth round's own edits (one resized clock
+  buffer and 8 hold buffers) are measured only by sign-off and flat timing,
+  which both pass on them.
+* The ECO rounds after the second are aimed at the misses of this build
+  (clock-pin slew, the port registers' spread, slow clock drivers). They are
+  written as general rules, but a new build may leave misses of other kinds.
+* `flow/eco.tcl` and `flow/top_eco3.tcl` still carry the ECO's preparation
+  and routing steps inline, which `flow/eco_steps.tcl` now holds as procs for
+  the fourth round. Both files are inputs of their stages, so the merge waits
+  for the next rebuild of the top.
 
 ## Tools
 
@@ -188,7 +204,8 @@ vt-design`, `make check-final-LEVEL`, `make check-final-broken`, `make
 feed-points` and `make cases`. The top's stages after routing are extract,
 eco (which also sets the clock again on extraction), a second round eco2 on
 the first round's extraction, eco3 for clock-pin slew and the port
-registers' spread, vt (SLVT on paths from the tiles' outputs) and finish. Each level runs at a fixed
+registers' spread, eco4 (stronger slow clock drivers, repair on eco3's
+extraction), vt (SLVT on paths from the tiles' outputs) and finish. Each level runs at a fixed
 thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 10), which its
 stamps record. Results go to `build/`.
 
