@@ -66,7 +66,8 @@
       "+test=zones",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=axi_collide"
+      "+test=axi_collide",
+      "+test=axi_reset_set_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ module set_engine (
   input  logic [8:0]  entry,
   input  logic [33:0] entry_data,
   output logic        access_done,
+  output logic        write_waiting,     // set write taken, not yet served
   output logic [33:0] read_data,
   output logic        swap_ready,
   output logic        refused,
@@ -52,7 +53,6 @@ module set_engine (
   logic [4:0]  writeback_delay;
   logic [2:0]  writeback_zone;
   logic        read_waiting;
-  logic        write_waiting;
   logic        load_issue;
   logic        load_read;
   logic        read_chain;

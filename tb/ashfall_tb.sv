@@ -1600,6 +1600,146 @@ module ashfall_tb;
     expect_register(REG_STATUS, 32'hF, 32'h4, "STATUS at the end");
   endtask
 
+  // Entry E is written at +4 while a load runs and the AXI reset follows.
+  // Entry F is read after the reset with its +4 address and nonzero data
+  // on the idle write channels.
+  task automatic test_axi_reset_set_write();
+    int          write_index;
+    int          read_index;
+    logic [33:0] write_before;
+    logic [33:0] write_value;
+    logic [33:0] read_before;
+    logic [33:0] entry_value;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          completed;
+    bit          address_done;
+    bit          data_done;
+    bit          watch_response;
+    longint      write_latency;
+    longint      read_latency;
+    longint      load_edge;
+    longint      taken_edge;
+    longint      waited;
+    int          cycles;
+
+    // known contents in zone 3, which is neither active nor loaded
+    write_index = 3 * 64 + 9;
+    read_index = 3 * 64 + 22;
+    write_before = 34'h1_5A5A_0F0F;
+    write_value = 34'h2_C3C3_7E81;
+    read_before = 34'h1_2468_ACE1;
+    set_write(read_index, read_before);
+    set_write(write_index, write_before);
+    write_latency = edge_count - last_aw_edge;
+    set_read(write_index, entry_value);
+    if (entry_value !== write_before)
+      error($sformatf("entry %0d before the sequence reads 0x%09x, expected 0x%09x", write_index, entry_value, write_before));
+    set_read(read_index, entry_value);
+    read_latency = edge_count - last_ar_edge;
+    if (entry_value !== read_before)
+      error($sformatf("entry %0d before the sequence reads 0x%09x, expected 0x%09x", read_index, entry_value, read_before));
+    note($sformatf("idle set write answered %0d cycles after it was taken, set read %0d", write_latency, read_latency));
+
+    // staging, then a load of zone 1 with the +4 write of E behind it
+    axi_write(set_address(write_index), write_value[31:0]);
+    axi_write(REG_ZONE, 32'd1);
+    load_edge = last_aw_edge;
+    while (write_busy)
+      @(negedge clk);
+    write_busy = 1'b1;
+    axi_drive_point();
+    s_axi_awaddr = set_address(write_index) + 13'd4;
+    s_axi_wdata = {30'b0, write_value[33:32]};
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycles = 0;
+    while (!(address_done && data_done)) begin
+      axi_sample_point();
+      if (s_axi_bvalid)
+        error("bvalid before the write address and data were taken");
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      taken_edge = axi_cycle_edge;
+      cycles++;
+      if (cycles > 20)
+        abort("set write behind a load was not taken in 20 AXI cycles");
+      axi_drive_point();
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = (set_address(write_index) + 13'd4) ^ 13'h0ff8;
+      end
+      if (data_done) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~{30'b0, write_value[33:32]};
+      end
+    end
+
+    // An idle set write has answered by now, so this one waits in the core.
+    while (edge_count < taken_edge + write_latency + 2) begin
+      axi_sample_point();
+      if (s_axi_bvalid)
+        error($sformatf("set write answered %0d cycles after it was taken, before the AXI reset, so the load did not hold it",
+                        edge_count - taken_edge));
+    end
+
+    // AXI reset, pin low for four AXI cycles
+    axi_drive_point();
+    axi_rst_n = 1'b0;
+    wait_cycles(8);
+    axi_rst_n = 1'b1;
+    if (!axi_in_reset || axi_enter <= taken_edge)
+      error("bench reset model: the AXI domain did not enter reset");
+    while (axi_in_reset)
+      @(negedge clk);
+    write_busy = 1'b0;
+    note($sformatf("set write taken %0d cycles into the load, AXI reset from edge %0d to %0d",
+                   taken_edge - load_edge, axi_enter, axi_zero));
+
+    watch_response = 1'b1;
+    fork
+      begin
+        while (watch_response) begin
+          axi_sample_point();
+          if (watch_response && s_axi_bvalid) begin
+            error("write response after the AXI reset for the set write it dropped");
+            break;
+          end
+        end
+      end
+    join_none
+
+    // read of F with its +4 word on the idle write channels
+    axi_drive_point();
+    s_axi_awaddr = set_address(read_index) + 13'd4;
+    s_axi_wdata = 32'h3;
+    axi_read_raw(set_address(read_index), value, response, completed);
+    waited = edge_count - last_ar_edge;
+    if (response !== OKAY || value !== read_before[31:0])
+      error($sformatf("read of entry %0d at +0 during the load gave 0x%08x/%b, expected 0x%08x/%b",
+                      read_index, value, response, read_before[31:0], OKAY));
+    if (waited <= read_latency)
+      error($sformatf("read of entry %0d after the AXI reset was answered in %0d cycles, so the load had ended",
+                      read_index, waited));
+    note($sformatf("read taken %0d cycles into the load, answered %0d cycles later", last_ar_edge - load_edge, waited));
+
+    // both entries after the load
+    wait_loaded(1, "zone 1 after the AXI reset");
+    expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_2100, "zone 1 loaded after the AXI reset");
+    set_read(read_index, entry_value);
+    if (entry_value !== read_before)
+      error($sformatf("entry %0d (F, only read) reads 0x%09x, expected 0x%09x", read_index, entry_value, read_before));
+    set_read(write_index, entry_value);
+    if (entry_value !== write_value)
+      error($sformatf("entry %0d (E, written before the AXI reset) reads 0x%09x, expected 0x%09x",
+                      write_index, entry_value, write_value));
+    watch_response = 1'b0;
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1622,17 +1762,18 @@ module ashfall_tb;
     wait_cycles(4);
 
     case (test_name)
-      "workload":    test_workload();
-      "adapt":       run_case("adapt");
-      "gap50":       test_gap50();
-      "backtoback":  run_case("backtoback");
-      "extremes":    test_extremes();
-      "markers":     test_markers();
-      "zones":       test_zones();
-      "core_reset":  test_core_reset();
-      "axi_reset":   test_axi_reset();
-      "axi_collide": test_axi_collide();
-      default:       abort($sformatf("unknown test %s", test_name));
+      "workload":            test_workload();
+      "adapt":               run_case("adapt");
+      "gap50":               test_gap50();
+      "backtoback":          run_case("backtoback");
+      "extremes":            test_extremes();
+      "markers":             test_markers();
+      "zones":               test_zones();
+      "core_reset":          test_core_reset();
+      "axi_reset":           test_axi_reset();
+      "axi_collide":         test_axi_collide();
+      "axi_reset_set_write": test_axi_reset_set_write();
+      default:               abort($sformatf("unknown test %s", test_name));
     endcase
 
     wait_plan_done();
