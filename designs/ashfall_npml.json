@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi_collide",
-      "+test=axi_reset_set_write"
+      "+test=axi_reset_set_write",
+      "+test=axi_reset_dropped_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1740,6 +1740,86 @@ module ashfall_tb;
     watch_response = 1'b0;
   endtask
 
+  // Entry F is written, then the AXI reset pin falls in the cycle in which the
+  // slave raises its readies for a TARGET write, and the master drops its
+  // valids at once. The idle write channels then carry F's +4 address and
+  // other bits 33:32. No transfer writes F, so it must keep its contents.
+  task automatic test_axi_reset_dropped_write();
+    int          index;
+    logic [33:0] stored;
+    logic [33:0] entry_value;
+    longint      fall_edge;
+    int          cycles;
+    bit          watch_response;
+
+    // known contents in zone 3, which is neither active nor loaded
+    index = 3 * 64 + 22;
+    stored = 34'h1_2468_ACE1;
+    set_write(index, stored);
+    set_read(index, entry_value);
+    if (entry_value !== stored)
+      error($sformatf("entry %0d before the reset reads 0x%09x, expected 0x%09x", index, entry_value, stored));
+
+    // TARGET write, dropped by the reset before its handshake
+    while (write_busy)
+      @(negedge clk);
+    write_busy = 1'b1;
+    axi_drive_point();
+    s_axi_awaddr = REG_TARGET;
+    s_axi_wdata = 32'h00F0_0810;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    cycles = 0;
+    forever begin
+      axi_drive_point();
+      if (s_axi_awready && s_axi_wready)
+        break;
+      if (s_axi_bvalid)
+        error("bvalid before the write address and data were taken");
+      cycles++;
+      if (cycles > 20)
+        abort("TARGET write was not offered readies in 20 AXI cycles");
+    end
+    axi_rst_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = set_address(index) + 13'd4;
+    s_axi_wdata = {30'b0, ~stored[33:32]};
+    fall_edge = axi_cycle_edge;
+
+    // AXI reset, pin low for four AXI cycles
+    wait_cycles(8);
+    axi_rst_n = 1'b1;
+    if (!axi_in_reset || axi_enter != fall_edge + 4)
+      error($sformatf("bench reset model: AXI reset entered at edge %0d, expected %0d", axi_enter, fall_edge + 4));
+    while (axi_in_reset)
+      @(negedge clk);
+    write_busy = 1'b0;
+    note($sformatf("readies at edge %0d, pin low from then, AXI reset from edge %0d to %0d",
+                   fall_edge, axi_enter, axi_zero));
+
+    watch_response = 1'b1;
+    fork
+      begin
+        while (watch_response) begin
+          axi_sample_point();
+          if (watch_response && s_axi_bvalid) begin
+            error("write response after the AXI reset for the TARGET write it dropped");
+            break;
+          end
+        end
+      end
+    join_none
+
+    expect_register(REG_TARGET, 32'hFFFF_FFFF, TARGET_RESET, "TARGET after the AXI reset");
+    wait_engine_idle("after the AXI reset");
+    set_read(index, entry_value);
+    if (entry_value !== stored)
+      error($sformatf("entry %0d, which no transfer wrote, reads 0x%09x after the AXI reset, expected 0x%09x",
+                      index, entry_value, stored));
+    watch_response = 1'b0;
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1762,18 +1842,19 @@ module ashfall_tb;
     wait_cycles(4);
 
     case (test_name)
-      "workload":            test_workload();
-      "adapt":               run_case("adapt");
-      "gap50":               test_gap50();
-      "backtoback":          run_case("backtoback");
-      "extremes":            test_extremes();
-      "markers":             test_markers();
-      "zones":               test_zones();
-      "core_reset":          test_core_reset();
-      "axi_reset":           test_axi_reset();
-      "axi_collide":         test_axi_collide();
-      "axi_reset_set_write": test_axi_reset_set_write();
-      default:               abort($sformatf("unknown test %s", test_name));
+      "workload":                test_workload();
+      "adapt":                   run_case("adapt");
+      "gap50":                   test_gap50();
+      "backtoback":              run_case("backtoback");
+      "extremes":                test_extremes();
+      "markers":                 test_markers();
+      "zones":                   test_zones();
+      "core_reset":              test_core_reset();
+      "axi_reset":               test_axi_reset();
+      "axi_collide":             test_axi_collide();
+      "axi_reset_set_write":     test_axi_reset_set_write();
+      "axi_reset_dropped_write": test_axi_reset_dropped_write();
+      default:                   abort($sformatf("unknown test %s", test_name));
     endcase
 
     wait_plan_done();
