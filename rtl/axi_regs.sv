@@ -150,10 +150,13 @@ module axi_regs (
           end
         end
 
+        // The transfer is taken at the handshake only. A master in reset drops
+        // its valids while this domain still waits for its synchronizer; the
+        // offer then ends with no effect and no response.
         WRITE_TAKE: begin
           awready_reg <= 1'b0;
           wready_reg <= 1'b0;
-          if (!core_rst_n) begin
+          if (!core_rst_n || !(awvalid && wvalid)) begin
             state <= IDLE;
           end else if (awaddr[12]) begin
             if (awaddr[2]) begin
@@ -214,7 +217,7 @@ module axi_regs (
 
         READ_TAKE: begin
           arready_reg <= 1'b0;
-          if (!core_rst_n) begin
+          if (!core_rst_n || !arvalid) begin
             state <= IDLE;
           end else if (araddr[12]) begin
             if (araddr[2]) begin
