@@ -6,7 +6,7 @@ export FLOW_HOME
 # Each level runs at its own fixed thread count, since a run repeats exactly
 # only at one count. The count is part of every stage's stamp.
 THREADS_npml_tile ?= 8
-THREADS_ashfall_npml ?= 10
+THREADS_ashfall_npml ?= 12
 stage_level = $(notdir $(patsubst %/,%,$(dir $(1))))
 level_threads = $(or $(THREADS_$(1)),4)
 
