@@ -16,17 +16,25 @@ the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
 top-route-8 after its four ECO rounds and SLVT stage; the routed tile of run
 tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
-Both levels are **signed off at commit `d792231`**. The full sign-off run of
-each level gives SIGNOFF PASS: the tile (run tile-route-7, whose routed
-database is tile-route-6's) passes 28 groups, and the top (run top-route-8,
-built by the flow of `09d5a1d`) passes 30, DRC, LVS, slack, clocks and the
+Both levels were **signed off at commit `d792231`**. The full sign-off run of
+each level gave SIGNOFF PASS: the tile (run tile-route-7, whose routed
+database is tile-route-6's) passed 28 groups, and the top (run top-route-8,
+built by the flow of `09d5a1d`) passed 30, DRC, LVS, slack, clocks and the
 outline goal among them. Both runs wrote their figures to `runs/signoff.csv`.
-Flat timing of both finished levels meets setup, hold, the cross-tile loop
-and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
-same databases. Release 1.0 is not made, and the AXI set window has two known
-faults that the RTL here still carries (see Open). Figures come from the runs
-and commits named in each row, whose records are in `runs/`. The flow and
-documents are those of the commit that carries this README.
+Flat timing of both finished levels met setup, hold, the cross-tile loop
+and the 100 ps skew limit at SS, TT and FF, and the own checks passed on the
+same databases.
+
+The RTL has changed since. Two bench runs showed faults of the AXI set
+window against the interface's Resets and AXI4-Lite sections, and the
+register file now holds set-window transfers while the set engine has a
+write waiting (`fe4ce09`) and takes a transfer at its handshake only
+(`0a76681`). The tile's RTL is unchanged, but the top must be rebuilt from
+synthesis and signed off again, so the current commit is **not signed off**.
+Its rebuild (run top-route-9, both levels from an empty build folder) had not
+finished when this README was written. Release 1.0 is not made (see Open).
+The figures in the table are those of `d792231` unless a row names another
+run. The flow and documents are those of the commit that carries this README.
 
 ## Targets and results
 
@@ -206,7 +214,7 @@ eco (which also sets the clock again on extraction), a second round eco2 on
 the first round's extraction, eco3 for clock-pin slew and the port
 registers' spread, eco4 (stronger slow clock drivers, repair on eco3's
 extraction), vt (SLVT on paths from the tiles' outputs) and finish. Each level runs at a fixed
-thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 10), which its
+thread count (`THREADS_npml_tile` = 8, `THREADS_ashfall_npml` = 12 from `16b7cbc`, 10 before), which its
 stamps record. Results go to `build/`.
 
 ## Layout of the repository
