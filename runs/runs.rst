@@ -193,6 +193,17 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 3,342
      - ``tile-routing.rst``; tile-route-6 rebuilt, new stream and views
+   * - tile-route-8
+     - 16b7cbc
+     - npml_tile
+     - rebuild from synthesis on an empty folder; GDS, views, full sign-off (PASS)
+     - +7.5 (sign-off)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 3,342
+     - ``tile-routing.rst``; views equal tile-route-7's byte for byte
    * - top-route-1
      - 1eeb93f
      - ashfall_npml

@@ -331,3 +331,30 @@ Every figure equals the earlier runs':
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+tile-route-8
+------------
+
+The machine was replaced, and its build folder came back empty. We rebuilt the
+tile from synthesis with the flow of ``16b7cbc`` (``make views-npml_tile``, 8
+threads), whose tile inputs equal those of tile-route-6. The build took 34.5
+minutes, beside the clean-clone CI run: route 1,450 s, placement 212 s, clock
+tree 108 s, and under a minute for each other stage. The six committed views
+(LEF, Liberty at SS, TT and FF, SDC of both modes) equal the rebuilt ones byte
+for byte, so the flow repeats exactly at its thread count.
+
+The full sign-off run (``signoff run signoff/npml_tile.toml --record -j 3``, 43
+minutes beside the top's routing) passed every group with the figures of
+tile-route-7:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 982 s
+   PASS  clocks       10 of 10 items passed, 1738 s
+   PASS  power        3 of 3 items passed, 1766 s
+   PASS  drc          3 of 3 items passed, 2532 s
+   PASS  mutants      2 of 2 items passed, 2581 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
