@@ -3,14 +3,19 @@ design = "designs/ashfall_npml.json"
 patience = 8
 related_clocks = [["clk", "axi_clk"]]
 
-# The build folder; another one is named with -D build=FOLDER.
+# The build folder; another one is named with -D build=FOLDER. Power is
+# judged at TT; -D power_corner=SS or FF gives the other corners.
 [vars]
 build = "build"
+power_corner = "TT"
 
 [files]
 synth = "$build/ashfall_npml/synth.v"
 odb = "$build/ashfall_npml/final.odb"
 gds = "$build/ashfall_npml/final.gds"
+
+[power]
+corner = "$power_corner"
 
 [[mode]]
 name = "func"

@@ -2,14 +2,19 @@ include = "signoff/npml_tile.limits.toml"
 design = "designs/npml_tile.json"
 patience = 4
 
-# The build folder; another one is named with -D build=FOLDER.
+# The build folder; another one is named with -D build=FOLDER. Power is
+# judged at TT; -D power_corner=SS or FF gives the other corners.
 [vars]
 build = "build"
+power_corner = "TT"
 
 [files]
 synth = "$build/npml_tile/synth.v"
 odb = "$build/npml_tile/final.odb"
 gds = "$build/npml_tile/final.gds"
+
+[power]
+corner = "$power_corner"
 
 [[mode]]
 name = "func"
