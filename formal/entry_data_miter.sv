@@ -249,44 +249,39 @@ module entry_data_miter (
   );
 
   // AXI4-LITE MASTER
-  // Address and data hold from valid to the handshake, and every valid is low
-  // while the master is in reset. The master shares the synchronized AXI reset
-  // of the slave, or with MASTER_ON_PIN it follows the pin at once.
+  // Address and data hold from valid to the handshake. A master in reset
+  // drops its valids, and its reset may start anywhere from the fall of the
+  // pin to the slave's own entry into reset. A valid may therefore fall
+  // without a handshake in any cycle in which the pin is low or the domain is
+  // in reset, and nothing else is assumed of the valids in those cycles.
   logic        aw_waiting = 1'b0;
   logic        w_waiting = 1'b0;
   logic        ar_waiting = 1'b0;
   logic [12:0] aw_held;
   logic [31:0] w_held;
   logic [12:0] ar_held;
-  logic        axi_running;
+  logic        master_may_drop;
 
-`ifdef MASTER_ON_PIN
-  assign axi_running = axi_rst_pin_n && axi_sync_rst_n;
-`else
-  assign axi_running = axi_sync_rst_n;
-`endif
+  assign master_may_drop = !axi_rst_pin_n || !axi_sync_rst_n;
 
   always_ff @(posedge axi_clk) begin
-    aw_waiting <= axi_running && awvalid && !o_awready;
-    w_waiting <= axi_running && wvalid && !o_wready;
-    ar_waiting <= axi_running && arvalid && !o_arready;
+    aw_waiting <= awvalid && !o_awready;
+    w_waiting <= wvalid && !o_wready;
+    ar_waiting <= arvalid && !o_arready;
     aw_held <= awaddr;
     w_held <= wdata;
     ar_held <= araddr;
   end
 
   always_comb begin
-    if (!axi_running) begin
-      assume (!awvalid && !wvalid && !arvalid);
+    if (aw_waiting) begin
+      assume ((awvalid && awaddr == aw_held) || (!awvalid && master_may_drop));
     end
-    if (aw_waiting && axi_running) begin
-      assume (awvalid && awaddr == aw_held);
+    if (w_waiting) begin
+      assume ((wvalid && wdata == w_held) || (!wvalid && master_may_drop));
     end
-    if (w_waiting && axi_running) begin
-      assume (wvalid && wdata == w_held);
-    end
-    if (ar_waiting && axi_running) begin
-      assume (arvalid && araddr == ar_held);
+    if (ar_waiting) begin
+      assume ((arvalid && araddr == ar_held) || (!arvalid && master_may_drop));
     end
   end
 
@@ -311,10 +306,10 @@ module entry_data_miter (
     engine.load_issue, engine.load_read, engine.read_chain, engine.access_done, engine.set_copy, \
     engine.set_shift, engine.lo_ce, engine.lo_we, engine.hi_ce, engine.hi_we, engine.lo_address, \
     engine.hi_address, engine.read_data, engine.lo_set_in, engine.hi_set_in}
-`define MUTATED_STATE(regs, engine) {regs.entry_data, engine.held_data, engine.lo_wdata, engine.hi_wdata}
 
-  // Registers without a reset, and the set memories, leave the first reset
-  // with the same unknown contents in both copies.
+  // Registers without a reset leave the first reset with the same unknown
+  // value in both copies. The engine's copy of entry_data and the SRAM write
+  // data are the exception, and start free.
   logic checked = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -325,13 +320,11 @@ module entry_data_miter (
     if (checking && !checked) begin
       assume (`REGS_STATE(u_original_regs) == `REGS_STATE(u_mutant_regs));
       assume (`ENGINE_STATE(u_original_engine) == `ENGINE_STATE(u_mutant_engine));
-      assume (`MUTATED_STATE(u_original_regs, u_original_engine) == `MUTATED_STATE(u_mutant_regs, u_mutant_engine));
     end
   end
 
 `ifdef INVARIANTS
   // INDUCTION INVARIANTS
-  // They hold for the entry_data mutation with the resets at the start only.
   // The first reset reaches the synchronizers, then the engine and last the
   // AXI registers, so all of them are in reset when the comparison starts.
   always_comb begin
@@ -356,9 +349,11 @@ module entry_data_miter (
     end
   end
 
-  // Every register but the mutated load and its copies downstream agrees. The
-  // mutant has loaded the word of a set write before WRITE_TAKE, and a set
-  // write reaches the engine only while the AXI side waits for it.
+  // Every register but entry_data and its copies downstream agrees. The
+  // engine copies entry_data while write_pulse is high, and then both copies
+  // hold the word of the same handshake. A set read also copies entry_data,
+  // so the engine's copies agree only while a write waits, and no set read is
+  // taken meanwhile.
   always_comb begin
     if (checking) begin
       assert (`REGS_STATE(u_original_regs) == `REGS_STATE(u_mutant_regs));
@@ -366,30 +361,61 @@ module entry_data_miter (
       assert (u_original_regs.awready_reg == (u_original_regs.state == 3'd1));
       assert (u_original_regs.wready_reg == (u_original_regs.state == 3'd1));
       assert (u_original_regs.arready_reg == (u_original_regs.state == 3'd4));
-      if (u_original_regs.state == 3'd1 && axi_running) begin
+      if (u_original_regs.state == 3'd1) begin
         assert (aw_waiting && w_waiting);
-        if (aw_held[12] && aw_held[2]) begin
-          assert (u_mutant_regs.entry_data == {w_held[1:0], u_mutant_regs.staging});
-        end
+      end
+      if (u_original_regs.state == 3'd4) begin
+        assert (ar_waiting);
       end
       if (u_original_regs.write_pulse) begin
         assert (u_original_regs.entry_data == u_mutant_regs.entry_data);
       end
       if (u_original_engine.write_waiting) begin
         assert (u_original_engine.held_data == u_mutant_engine.held_data);
+        assert (!u_original_regs.read_pulse);
+      end
+`ifdef RESET_AT_START
+      if (u_original_engine.write_waiting) begin
         assert (u_original_regs.state == 3'd2);
       end
       if (u_original_engine.read_waiting || u_original_engine.mode == 3'd5 || u_original_engine.mode == 3'd6) begin
         assert (u_original_regs.state == 3'd5);
       end
+`endif
     end
   end
 `endif
 
   // REACH
   // A set-window write with entry bits 33:32 set is served by the engine.
+  // Under the full rules, such a write is also served after it waited over an
+  // AXI reset, and the slave in WRITE_TAKE sees a +4 write withdrawn at the
+  // AXI edge or offered with the core in reset. A set write is also served
+  // after the two copies of entry_data have differed.
+  logic axi_reset_seen = 1'b0;
+  logic entry_data_differed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (checking && !axi_sync_rst_n) begin
+      axi_reset_seen <= 1'b1;
+    end
+    if (checking && u_original_regs.entry_data != u_mutant_regs.entry_data) begin
+      entry_data_differed <= 1'b1;
+    end
+  end
+
   always_comb begin
-    cover (checking && u_original_engine.serve_write && u_original_engine.held_data[33:32] != 2'd0);
+    cover (checking && core_rst_n && u_original_engine.serve_write && u_original_engine.held_data[33:32] != 2'd0);
+`ifndef RESET_AT_START
+    cover (checking && core_rst_n && axi_reset_seen && axi_sync_rst_n && u_original_engine.serve_write
+           && u_original_regs.state != 3'd2 && u_original_engine.held_data[33:32] != 2'd0);
+    cover (checking && axi_phase && u_original_regs.state == 3'd1 && aw_held[12] && aw_held[2]
+           && !(awvalid && wvalid) && axi_sync_rst_n && core_rst_n);
+    cover (checking && axi_phase && u_original_regs.state == 3'd1 && aw_held[12] && aw_held[2]
+           && awvalid && wvalid && axi_sync_rst_n && !core_rst_n);
+    cover (checking && entry_data_differed && core_rst_n && u_original_engine.serve_write
+           && u_original_engine.held_data[33:32] != 2'd0);
+`endif
   end
 
   // PORTS OF THE PAIR

@@ -1,12 +1,11 @@
 # MUTANT PROOFS
-# Equivalence of the two surviving control mutants with the design, by
+# Equivalence of the surviving control mutants with the design, by
 # SymbiYosys on a miter of the module and a mutated copy (formal/README.rst).
 BUILD ?= build
 PYTHON ?= python3
 SBY ?= sby
 FORMAL_DIR = $(abspath $(BUILD))/formal
 FORMAL_TIMEOUT ?= 900
-FORMAL_SEARCH_TIMEOUT ?= 2400
 
 .PHONY: mutant-proofs mutant-proofs-broken mutant-proof-start mutant-counterexamples
 
@@ -19,18 +18,21 @@ formal_run = $(PYTHON) formal/mutate.py $(1) --out $(FORMAL_DIR)/src/$(1) > /dev
   echo "$(1) $(3): $${result:-no status} (expected $(4)), $(FORMAL_DIR)/$(1)_$(3).log"; \
   [ "$$result" = "$(4)" ]
 
-# Mutant 96 under the interface's reset and AXI rules, and mutant 103 at the
-# tile ports in the cycles that carry a step, with a reachability check.
+# Mutants 96 and 97 under the interface's reset and AXI rules, and mutant 103
+# at the tile ports in the cycles that carry a step, each with a cover task.
 mutant-proofs:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
-	( $(call formal_run,entry-data-idle,entry_data,rules,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-other-states,entry_data,rules,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-other-states,entry_data,rules_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-no-handshake,entry_data,rules,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-no-handshake,entry_data,rules_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,stage13,steps,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,stage13,steps_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 
-# The same proofs on mutants 97 and 102 of the sign-off draw, which the bench
-# kills, must end with a counterexample.
+# The same proofs on two mutants that the bench kills must end with a
+# counterexample: entry_data never loaded, and the tile's mutant 102.
 mutant-proofs-broken:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
@@ -38,21 +40,17 @@ mutant-proofs-broken:
 	( $(call formal_run,swap-stuck,stage13,steps,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 
-# Mutant 96 with both resets at the start only.
+# Mutants 96 and 97 with both resets at the start only.
 mutant-proof-start:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
-	( $(call formal_run,entry-data-idle,entry_data,start,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
-	( $(call formal_run,entry-data-idle,entry_data,start_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-other-states,entry_data,start,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-other-states,entry_data,start_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-no-handshake,entry_data,start,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,entry-data-no-handshake,entry_data,start_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 
-# Counterexamples: mutant 96 under the full rules (a bounded search of about
-# 20 minutes), the same with a master that drops its valids on the reset pin,
-# and mutant 103 at the tile ports in every cycle.
+# Counterexample of mutant 103 at the tile ports in every cycle.
 mutant-counterexamples:
 	@mkdir -p $(FORMAL_DIR)
-	@status=0; \
-	( $(call formal_run,entry-data-idle,entry_data,search,FAIL,$(FORMAL_SEARCH_TIMEOUT)) ) || status=1; \
-	( $(call formal_run,entry-data-idle,entry_data,pin_search,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
-	( $(call formal_run,stage13-open,stage13,ports,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
-	exit $$status
+	@$(call formal_run,stage13-open,stage13,ports,FAIL,$(FORMAL_TIMEOUT))

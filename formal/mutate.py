@@ -8,9 +8,13 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Mutations as source edits: file, module name of the copy, then text and
 # replacement pairs, each of which must match exactly once. The sign-off draw
-# numbers them 96 and 97 at the top, 103 and 102 at the tile.
+# numbers entry-data-other-states and entry-data-no-handshake 96 and 97 at
+# the top, and stage13-open and swap-stuck 103 and 102 at the tile. Each edit
+# changes only the logic that the drawn mutant changes.
+# entry-data-hold is not in the draw and serves as a mutant that the bench
+# kills.
 MUTATIONS = {
-    "entry-data-idle": (
+    "entry-data-other-states": (
         "rtl/axi_regs.sv",
         "axi_regs_mutant",
         [
@@ -21,10 +25,28 @@ MUTATIONS = {
             (
                 "      write_pulse <= 1'b0;\n\n      case (state)\n",
                 "      write_pulse <= 1'b0;\n\n"
-                "      if (state != WRITE_TAKE && core_rst_n && awaddr[12] && awaddr[2]) begin\n"
+                "      if (state != WRITE_TAKE && core_rst_n && awvalid && wvalid && awaddr[12] && awaddr[2]) begin\n"
                 "        entry_data <= {wdata[1:0], staging};\n"
                 "      end\n\n"
                 "      case (state)\n",
+            ),
+        ],
+    ),
+    "entry-data-no-handshake": (
+        "rtl/axi_regs.sv",
+        "axi_regs_mutant",
+        [
+            (
+                "              entry_data <= {wdata[1:0], staging};\n",
+                "",
+            ),
+            (
+                "          wready_reg <= 1'b0;\n          if (!core_rst_n || !(awvalid && wvalid)) begin\n",
+                "          wready_reg <= 1'b0;\n"
+                "          if (awaddr[12] && awaddr[2]) begin\n"
+                "            entry_data <= {wdata[1:0], staging};\n"
+                "          end\n"
+                "          if (!core_rst_n || !(awvalid && wvalid)) begin\n",
             ),
         ],
     ),

@@ -43,7 +43,7 @@ run. The flow and documents are those of the commit that carries this README.
 | throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, top sign-off at `d792231` |
 | bit-exact against the model | every case | 12 model cases and 10 bench runs pass | bench group of the top's sign-off at `d792231`; `make check-cases` in CI |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | coverage group of both sign-off runs at `d792231` |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels (100% and 95% at each); survivors top 96 and tile 103 (see Open) | mutants group of both sign-off runs at `d792231` |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels; top 18 of 20 control mutants caught, survivors 96 and 97 proved equivalent; tile 19 of 20, survivor 103 (see Open) | mutants group of the CI run at `16b7cbc` (top) and of tile-route-8's sign-off |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7, sign-off at `d792231` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release` at `e475453`, SIGNOFF PASS (29 groups, record within its bars) | tile-route-7: full run at `d792231` (and `b2b5cb7`) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +6.8 ps (SS), +65.5 (TT), +83.2 (FF); hold +5.1 ps (SS), +7.5 (TT), +3.1 (FF), on the tile views; clock-pin slew 44.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-8, full run at `d792231` (81 min at `-j 8`) |
@@ -119,34 +119,22 @@ Open:
   by the repair iterations saved only the later iterations (54 minutes against
   52 for the stock start, which stopped on a pin-access error), so a shorter
   build needs fewer ECO rounds more than a faster start of the router.
-* The two surviving control mutants are not equivalent (`formal/`, `make
-  mutant-proofs`, which fails as it must; `make mutant-counterexamples`).
-  Top mutant 96 (`rtl/axi_regs.sv`, `entry_data` loaded outside WRITE_TAKE)
-  differs at the set SRAM's write data 54 cycles after reset under the
-  interface's AXI and reset rules (ABC `bmc3`, 16.5 min), and is proved
-  equivalent only with both resets at the start (k-induction, depth 24).
-  The counterexample shows a fault of the design itself, with or without the
-  mutant: a read after an AXI reset overwrites the entry and data that the set
-  engine holds for a write waiting behind a set load, so that write is lost
-  and the next entry gets 0, against the interface's Resets and Set window
-  sections. The RTL here is unchanged. The branch `set-write-after-axi-reset`
-  holds the change (the AXI side takes no set-window transfer while the
-  engine still has a write waiting) and a bench run, `axi_reset_set_write`,
-  that fails on this RTL (2 errors) and passes on that branch, where
-  `axi_reset` and `axi_collide` pass too. It needs the top rebuilt from
-  synthesis and is not merged. On the branch, that run no longer tells
-  mutant 96 from the design, and the `pin_search` case still does, at cycle
-  18. Its trace shows a second fault: while the AXI reset pin is low and the
-  synchronizer has not yet put the domain in reset, the slave makes a set
-  write from the idle write channels with no handshake. The branch's bench
-  run `axi_reset_dropped_write` fails on the branch's RTL and on the mutant
-  alike (an entry that no transfer wrote reads 0x22468ace1 for 0x12468ace1),
-  so it is a listed miss there and does not kill the mutant. The RTL must
-  take a set write only at a handshake before the branch can be merged.
-  Tile mutant 103 (stage 13's clock gate held open) changes `pm_out` and
-  `pm_obs` in a cycle without a step after reset (5 cycles), and is proved
-  equivalent only in cycles that carry a step (depth 8); that the top
-  ignores those outputs in such cycles is argued, not proved.
+* Tile mutant 103 (stage 13's clock gate held open) survives the draw. It
+  changes `pm_out` and `pm_obs` in a cycle without a step after reset (5
+  cycles, `make mutant-counterexamples`), and is proved equivalent only in
+  cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). That
+  the top ignores those outputs in such cycles is argued, not proved.
+
+The top's control survivors of the draw at `16b7cbc`, 96 and 97, both change
+only the next value of `entry_data`, and both are proved equivalent to the
+design under the interface's AXI and reset rules (k-induction, depth 24, each
+with a cover task; `make mutant-proofs`, see `formal/README.rst`). Their
+predecessor in the draw before the AXI fixes led to the two faults that
+`fe4ce09` and `0a76681` mend: a set read after an AXI reset overwrote the
+entry and data of a set write still waiting in the engine, and a set write
+was made from idle write channels while the AXI reset pin was low and the
+domain not yet in reset. Bench runs `axi_reset_set_write` and
+`axi_reset_dropped_write` failed on the RTL before each fix and pass now.
 
 Weaknesses that the own checks and the flow leave:
 
@@ -196,10 +184,11 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `5bbc8a6` with an empty HOME it passed in 31.1 minutes, beside a
-layout run and two sign-off runs (`f2e740e` took 31.8); on an idle machine
-`f074db5` took 16.6 minutes. Later commits change views, records and
-documents only.
+of commit `16b7cbc` with an empty HOME it passed in 21.2 minutes, beside the
+tile's build at 8 threads (earlier: `5bbc8a6` in 31.1 minutes beside a layout
+run and two sign-off runs, and `f074db5` in 16.6 minutes on an idle machine).
+At `16b7cbc` the mutant draw of the top leaves two control survivors, 96
+and 97, both in the logic of `entry_data` (see Open).
 
 `make -k signoff` rebuilds both levels to GDS with their views, runs the
 sign-off command on each and then the own checks (`own-checks`). Other
