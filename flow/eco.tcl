@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_steps.tcl
 
 # A round of the ECO reads a routed database and its extraction, and writes
 # its own database: eco from route, and at the top a second round, eco2 from
@@ -106,23 +107,7 @@ if {![dict size $touched]} {
 global_route -end_incremental -guide_file $build/$eco_name.guide
 
 # REROUTE
-# The router can stop on a pin that it finds no access to (DRT-1231). The ECO
-# then gives up, and the routed database stands, with the reason recorded.
-if {[catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1} message]} {
-  puts $status "ECO abandoned, routed database kept: $message"
-  close $status
-  puts "ECO abandoned: $message"
-  exit 0
+if {[eco_detailed_route $eco_name $status]} {
+  puts $status "ECO routed clean"
 }
-write_db $build/${eco_name}_unfilled.odb
-check_routing $reports/${eco_name}_drc.rpt
-# Each Vt flavour has its own implant, so fill comes in all three.
-filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage $eco_name
-puts $status "ECO routed clean"
 close $status
-write_db $build/$eco_name.odb

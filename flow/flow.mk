@@ -133,6 +133,7 @@ $(BUILD)/%/route.spef: $(BUILD)/%/extract.sha256
 	$(call run_stage,$*,extract,$(OPENROAD) flow/extract.tcl)
 
 $(BUILD)/%/eco.sha256: $(BUILD)/%/route.odb $(BUILD)/%/route.spef flow/common.tcl flow/%.cfg.tcl flow/eco.tcl \
+  flow/eco_steps.tcl flow/eco_route.tcl \
   constraints/%.func.sdc FORCE
 	$(stamp)
 

@@ -180,7 +180,7 @@ $(TOP_DIR)/eco.spef: $(TOP_DIR)/eco_extract.sha256
 	$(call run_stage,$(TOP),eco_extract,EXTRACT_INPUT=eco $(OPENROAD) flow/extract.tcl)
 
 $(TOP_DIR)/eco2.sha256: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/eco.tcl \
-  flow/top_clock.tcl flow/top_eco_clock.tcl constraints/$(TOP).func.sdc FORCE
+  flow/top_clock.tcl flow/top_eco_clock.tcl flow/eco_steps.tcl flow/eco_route.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.sha256
@@ -198,7 +198,7 @@ $(TOP_DIR)/eco2.spef: $(TOP_DIR)/eco2_extract.sha256
 	$(call run_stage,$(TOP),eco2_extract,EXTRACT_INPUT=eco2 $(OPENROAD) flow/extract.tcl)
 
 $(TOP_DIR)/eco3.sha256: $(TOP_DIR)/eco2.odb $(TOP_DIR)/eco2.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/top_eco3.tcl \
-  flow/top_clock.tcl flow/top_eco_clock.tcl constraints/$(TOP).func.sdc FORCE
+  flow/top_clock.tcl flow/top_eco_clock.tcl flow/eco_steps.tcl flow/eco_route.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
 $(TOP_DIR)/eco3.odb: $(TOP_DIR)/eco3.sha256
@@ -216,7 +216,7 @@ $(TOP_DIR)/eco3.spef: $(TOP_DIR)/eco3_extract.sha256
 	$(call run_stage,$(TOP),eco3_extract,EXTRACT_INPUT=eco3 $(OPENROAD) flow/extract.tcl)
 
 $(TOP_DIR)/eco4.sha256: $(TOP_DIR)/eco3.odb $(TOP_DIR)/eco3.spef flow/common.tcl flow/$(TOP).cfg.tcl flow/top_eco4.tcl \
-  flow/eco_steps.tcl constraints/$(TOP).func.sdc FORCE
+  flow/eco_steps.tcl flow/eco_route.tcl constraints/$(TOP).func.sdc FORCE
 	$(stamp)
 
 $(TOP_DIR)/eco4.odb: $(TOP_DIR)/eco4.sha256

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_steps.tcl
 
 # A third ECO round, eco3 from eco2, for the clock checks of sign-off that the
 # second round does not measure. Run top-route-6 failed two of them:
@@ -189,19 +190,9 @@ if {![dict size $touched]} {
   exit 0
 }
 global_route -end_incremental -guide_file $build/eco3.guide
-if {[catch {detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1} message]} {
-  puts $status "abandoned, second round's database kept: $message"
-  close $status
-  exit 0
+if {[eco_detailed_route eco3 $status]} {
+  puts $status "routed clean"
+} else {
+  puts $status "second round's database kept"
 }
-write_db $build/eco3_unfilled.odb
-check_routing $reports/eco3_drc.rpt
-filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_stage eco3
-puts $status "routed clean"
 close $status
-write_db $build/eco3.odb
