@@ -516,7 +516,8 @@ The first synthesis gives the sizes (record ``runs/first-synthesis.rst``):
   13,000. The planned size of the top's own logic is therefore 9,442 cells,
   and no logic is added to reach the earlier estimate. Sixteen tiles and the
   top give 368,370 cells, which meets the requirements' 365,000 for the whole
-  design. The locked figures of the sign-off configuration (44,000 cells a
+  design. The AXI fixes of ``fe4ce09`` and ``0a76681`` bring the top to 9,497
+  cells (synthesis of run top-route-9), and the whole design to 368,425. The locked figures of the sign-off configuration (44,000 cells a
   tile and 26,000 at the top) only bound its size check and stay as they are.
 * Tile: 2,864 um2 of cells at 58% gives a core of 71.28 x 70.20 um (57.2%,
   each side rounded up to whole 1.08 um steps) and an outline of
