@@ -359,11 +359,24 @@ Adding the worst VDD figures of both levels gives 1.52% against the 3%.
 Power by workload
 ~~~~~~~~~~~~~~~~~
 
-The sign-off runs give power at TT only, on the activity of the bench run
+The full sign-off runs give power at TT, on the activity of the bench run
 ``workload`` (7,790 ns, the ``sustain`` case of one 2,600-step sector at 2 bits
 per cycle, with random through-bus traffic). Activity comes from a simulation
-without cell delays, so glitch power is left out. SS and FF power were not
-run.
+without cell delays, so glitch power is left out. The power group alone, run
+with ``-D power_corner=SS`` or ``FF``, gives the other corners on the same
+activity. For the tile (tile-route-8):
+
+======  ========  ========  =========  ========
+corner  total     clock     leakage    energy
+======  ========  ========  =========  ========
+SS      3.11      0.85      0.257      24.2 nJ
+TT      3.56      1.02      0.034      27.7 nJ
+FF      4.72      1.39      0.022      36.8 nJ
+======  ========  ========  =========  ========
+
+The kit's SS corner is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at
+0 C, so leakage is highest at SS. The top's SS and FF runs have not been
+made.
 
 ============  ============  ========  ========  ========  =========  =========  ========
 level         run           total     tiles     SRAMs     own cells  clock      energy
@@ -531,7 +544,8 @@ What was not analysed
 * Scan beyond a zero-delay shift. The scan simulation is zero-delay and
   two-state, pulses both clocks from one source and checks shift only. Shift
   timing is covered by the ``shift`` constraints, and capture by ``func``.
-* Power at SS and FF, dynamic IR drop and glitch power. Power and IR drop come
-  from one TT workload with zero-delay activity.
+* The top's power at SS and FF, dynamic IR drop and glitch power. Power and
+  IR drop come from one workload with zero-delay activity, and IR drop from
+  its TT power.
 * The SRAMs' timing, which rests on the kit's typical views with a 10% derate
   at every corner.

@@ -108,17 +108,20 @@ off.
 
 Open:
 
-* Release 1.0 is not made. A fresh build of both levels with sign-off does
-  not fit in six hours on this machine yet. The top's build from synthesis
-  took 3.3 hours in top-route-5 (93.5 minutes of routing), and its four ECO
-  rounds take about an hour each at 10 threads (3,698, 3,337, 3,852 and
-  3,627 s), nearly all of it in the router's first two iterations, which
-  build every window of the die however few nets changed. The full sign-off
-  runs took 81 minutes (top, `-j 8`) and 84 minutes (tile, `-j 3`) side by
-  side. On the tile, a router start with one incremental iteration followed
-  by the repair iterations saved only the later iterations (54 minutes against
-  52 for the stock start, which stopped on a pin-access error), so a shorter
-  build needs fewer ECO rounds more than a faster start of the router.
+* Release 1.0 is not made, and the top at this commit is not signed off.
+  The machine was replaced, so both levels were rebuilt from synthesis on an
+  empty folder (tile-route-8 and top-route-9). The tile took 34.5 minutes,
+  gave the committed views byte for byte and passed its full sign-off (43
+  minutes). The top at 12 threads took 13 minutes from floorplan to the
+  clock tree and 31.5 minutes to route (0 violations, against 93.5 minutes
+  at 10 threads on a shared machine in top-route-5). Its first ECO round
+  stopped on a pin without access point (DRT-1231) and kept the routed
+  database; with the retry of `e093094` it routed clean in 3,258 s (the
+  router's stopped run ended 28 minutes in, and the retry in a session of
+  its own took 26 minutes). The later rounds, the
+  finish and the top's sign-off had not run when this commit was made, so the
+  whole build's wall time is not yet known; with rounds of 30 to 50 minutes
+  it comes to about five hours before the top's sign-off run.
 * Tile mutant 103 (stage 13's clock gate held open) survives the draw. It
   changes `pm_out` and `pm_obs` in a cycle without a step after reset (5
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
