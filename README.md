@@ -166,10 +166,12 @@ Weaknesses that the own checks and the flow leave:
 * The ECO rounds after the second are aimed at the misses of this build
   (clock-pin slew, the port registers' spread, slow clock drivers). They are
   written as general rules, but a new build may leave misses of other kinds.
-* `flow/eco.tcl` and `flow/top_eco3.tcl` still carry the ECO's preparation
-  and routing steps inline, which `flow/eco_steps.tcl` now holds as procs for
-  the fourth round. Both files are inputs of their stages, so the merge waits
-  for the next rebuild of the top.
+* `flow/eco.tcl` and `flow/top_eco3.tcl` still carry their own preparation
+  steps inline; since `e093094` all rounds share the router runs and the fill
+  and report tail of `flow/eco_steps.tcl`.
+* An ECO round that gives up (a router error other than DRT-1231, or DRT-1231
+  four times) keeps the database it read and the build goes on. Its status
+  file says so, and only sign-off and flat timing judge the result.
 
 ## Tools
 
