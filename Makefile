@@ -42,15 +42,19 @@ ci-flow:
 
 # FULL SIGN-OFF
 # Both levels to GDS with their views, the sign-off command at each level,
-# the tile first, and the project's own checks. Run it with make -k, so that
-# one failing check does not hide the others.
+# and the project's own checks. Run it as make -k -j2 signoff: the tile's
+# sign-off then runs beside the top's build, and one failing check does not
+# hide the others. The top's run needs the tile's verdict.
+SIGNOFF_JOBS_npml_tile ?= 3
+SIGNOFF_JOBS_ashfall_npml ?= 12
+
 signoff: signoff-npml_tile signoff-ashfall_npml own-checks
 
 signoff-npml_tile: views-npml_tile
-	signoff run signoff/npml_tile.toml
+	signoff run signoff/npml_tile.toml -j $(SIGNOFF_JOBS_npml_tile)
 
-signoff-ashfall_npml: views-npml_tile views-ashfall_npml
-	signoff run signoff/ashfall_npml.toml
+signoff-ashfall_npml: views-npml_tile views-ashfall_npml signoff-npml_tile
+	signoff run signoff/ashfall_npml.toml -j $(SIGNOFF_JOBS_ashfall_npml)
 
 own-checks: scan-sim-npml_tile scan-sim-ashfall_npml four-state flat-timing vt-design \
   check-final-npml_tile check-final-ashfall_npml

@@ -195,8 +195,9 @@ run and two sign-off runs, and `f074db5` in 16.6 minutes on an idle machine).
 At `16b7cbc` the mutant draw of the top leaves two control survivors, 96
 and 97, both in the logic of `entry_data` (see Open).
 
-`make -k signoff` rebuilds both levels to GDS with their views, runs the
-sign-off command on each and then the own checks (`own-checks`). Other
+`make -k -j2 signoff` rebuilds both levels to GDS with their views, runs the
+sign-off command on each (the tile's at `-j 3` beside the top's build, the
+top's at `-j 12` after it) and then the own checks (`own-checks`). Other
 targets: `make views-LEVEL` (GDS, LEF, Liberty by corner, netlist, SPEF and
 an SDC a mode under `build/LEVEL/views`; the small ones are committed in
 `views/`, see `views/README.rst`), `make view-compare` (view against flat
