@@ -303,3 +303,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - \-
      - ``top-routing.rst``; SIGNOFF PASS (30 groups); skew 88.0 ps
+   * - top-route-9
+     - e093094
+     - ashfall_npml
+     - rebuild from synthesis after the AXI fixes, 12 threads; ECO rounds 1 and 2
+     - +28.1 (extracted, after round 1)
+     - 0
+     - -3.3 (extracted, after round 1)
+     - 0
+     - 0
+     - \-
+     - ``top-routing.rst``; build not finished at this record
