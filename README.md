@@ -9,11 +9,11 @@ its four branches' predictor sets and its one-cycle add-compare-select. The top
 write-back over two SRAMs, an AXI4-Lite register file and a 256-bit through bus.
 It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
-![Finished top level](runs/img/ashfall_npml_final8.png)
+![Finished top level](runs/img/ashfall_npml_final9.png)
 
 *The finished top (438.75 x 351.0 um, M6 and M7 shown): the 4 x 4 tile array,
 the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
-top-route-8 after its four ECO rounds and SLVT stage; the routed tile of run
+top-route-9 after its four ECO rounds and SLVT stage; the routed tile of run
 tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
 Both levels were **signed off at commit `d792231`**. The full sign-off run of
