@@ -10,22 +10,27 @@ the SoC needs to place, clock, constrain, power, test and assemble it.
 
 Every figure names the run it comes from:
 
-* Run top-route-8 is the finished top (commit ``09d5a1d``, after its fourth
-  ECO round and SLVT stage). Its sign-off run, made at commit ``d792231``,
-  times the top on the tile's views.
-* Run tile-route-7 is the finished tile (commit ``aff62c6``) with its sign-off
-  run, made at commit ``d792231``.
-* Flat timing of top-route-8 times both finished levels flat, each with the
+* Run top-route-9 is the finished top, rebuilt from synthesis after the AXI
+  fixes of commits ``fe4ce09`` and ``0a76681`` (flow of commit ``e093094``,
+  after its fourth ECO round and SLVT stage, views committed at ``cdb4cba``).
+  Its sign-off run, made at commit ``cdb4cba``, times the top on the tile's
+  views.
+* Run tile-route-8 is the finished tile, rebuilt from synthesis at commit
+  ``16b7cbc``, with its sign-off run. Its routed database and views equal
+  those of tile-route-7 byte for byte.
+* Flat timing of top-route-9 times both finished levels flat, each with the
   SPEF of its own extraction.
 
-A few figures were not rerun on these builds and still name run top-route-4
-(commit ``986a401``), the top built on tile-route-6.
+One figure, the clock spread inside each tile, was not rerun on these builds
+and still names run top-route-4 (commit ``986a401``), the top built on
+tile-route-6.
 
-The block is signed off. Both sign-off runs at ``d792231`` end in SIGNOFF
-PASS. The top's run passes 30 groups, and its frozen, antenna, faults and
-record groups are not applicable. The tile's run passes 28 groups, with frozen,
-macros, antenna, levels, faults and record not applicable. Flat timing of
-top-route-8 meets setup and hold at every corner in both modes, and the 100 ps
+The block is signed off at its current RTL. The top's sign-off run at
+``cdb4cba`` and the tile's run of tile-route-8 both end in SIGNOFF PASS. The
+top's run passes 30 groups, and its frozen, antenna, faults and record groups
+are not applicable. The tile's run passes 28 groups, with frozen, macros,
+antenna, levels, faults and record not applicable. Flat timing of
+top-route-9 meets setup and hold at every corner in both modes, and the 100 ps
 skew limit at every corner.
 
 Pins
@@ -46,7 +51,7 @@ and ``s_axi_araddr`` bits 1 and 0, both ``prot`` inputs and ``s_axi_wstrb``)
 sit at the north-west corner and may be tied.
 
 This table, the supply table and the SRAM table below are generated from the
-finished database of run top-route-8 and pasted unchanged. The command, from
+finished database of run top-route-9 and pasted unchanged. The command, from
 the project root, is::
 
   PIN_DB=build/ashfall_npml/final.odb PIN_OUT=pin_table.rst \
@@ -132,39 +137,42 @@ clock        period (ns)  pin                   uncertainty (ps)   derate
 ===========  ===========  ====================  =================  =====================
 
 The constraints take the two pins as exactly aligned. Any offset between them
-must fit in the 8 ps of hold uncertainty, and the thinnest crossing keeps
-13.6 ps of hold beyond that at SS (``read_data[32]`` to
-``u_axi_regs.snapshot[0]``, ``clk`` to ``axi_clk``, flat timing of
-top-route-8). An ``axi_clk`` that lags ``clk`` at the pins eats that margin
-first.
+must fit in the 8 ps of hold uncertainty. Beyond that, the thinnest crossing
+from ``clk`` to ``axi_clk`` keeps 57.9 ps of hold at SS and 44.7 ps at FF
+(``read_data[32]`` to ``u_axi_regs.snapshot[0]``), and the thinnest from
+``axi_clk`` to ``clk`` keeps 85.5 ps at SS but only 5.7 ps at FF
+(``entry_data[1]`` to ``u_set_engine.held_data[1]``). An ``axi_clk`` that
+leads ``clk`` at the pins therefore eats the FF margin first. These figures
+come from flat timing of top-route-9, queried on its netlists and SPEF at SS
+and FF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The sign-off run of top-route-8 gives the clock arrival at each of the top's
+The sign-off run of top-route-9 gives the clock arrival at each of the top's
 own registers, midway between its early and late arrival, with the tiles as
-views. Flat timing of top-route-8 gives the late arrival (with the 5% derate)
+views. Flat timing of top-route-9 gives the late arrival (with the 5% derate)
 at every register of both levels, tiles included. All figures are in ps from
 the edge at the clock pin.
 
 ===========  ======  ======================================  =========================================
 clock        corner  top's own registers (sign-off)          every register of both levels (flat)
 ===========  ======  ======================================  =========================================
-``clk``      SS      508.0 to 592.3, mean 525.5 (2,118)      540.8 to 628.8 (35,478)
-``clk``      TT      384.3 to 443.1, mean 395.6 (2,118)      408.6 to 490.6 (35,478)
-``clk``      FF      312.6 to 365.4, mean 323.1 (2,118)      332.2 to 413.1 (35,478)
-``axi_clk``  SS      513.8 to 519.5, mean 516.8 (170)        not reported
-``axi_clk``  TT      369.4 to 375.2, mean 372.5 (170)        not reported
-``axi_clk``  FF      284.5 to 290.3, mean 287.6 (170)        not reported
+``clk``      SS      527.8 to 603.6, mean 548.8 (2,118)      561.1 to 641.5 (35,478)
+``clk``      TT      392.4 to 465.8, mean 411.9 (2,118)      417.8 to 497.5 (35,478)
+``clk``      FF      316.0 to 387.5, mean 335.0 (2,118)      336.2 to 421.8 (35,478)
+``axi_clk``  SS      538.0 to 548.2, mean 543.4 (170)        not reported
+``axi_clk``  TT      386.3 to 396.5, mean 391.6 (170)        not reported
+``axi_clk``  FF      297.1 to 307.2, mean 302.4 (170)        not reported
 ===========  ======  ======================================  =========================================
 
 The flops of each tile spread over 35.8 ps at SS and 23.5 ps at FF (flat
-timing of top-route-4, not rerun on top-route-8), and the sixteen tile clock
-pins lie between 347.6 and 363.8 ps at SS on extraction (16.2 ps, run
-top-route-8). The six SRAM clock pins are fed from the
-register tree and arrive between 523.4 and 563.4 ps at SS (flat timing of
-top-route-8). Decision banks 1 and 3 lie inside the registers' spread, and the
-two set SRAMs and banks 0 and 2 arrive before its earliest register.
+timing of top-route-4, not reported by the flat timing of later runs), and the
+sixteen tile clock pins lie between 356.9 and 374.3 ps at SS on extraction
+(17.4 ps, run top-route-9). The six SRAM clock pins are fed from the register
+tree and arrive between 548.6 and 581.8 ps at SS (flat timing of
+top-route-9). Decision bank 0 arrives before the earliest register, and the
+two set SRAMs and banks 1 to 3 lie inside the registers' spread.
 
 Skew
 ~~~~
@@ -176,20 +184,20 @@ edge at the clock pin of every ``clk`` register, with the late derate, and
 reports the spread from the earliest to the latest. SRAM clock pins are listed
 apart. The nominal figure is the same spread without the derate.
 
-======  =========  ===========  ==========  ===========================================
+======  =========  ===========  ==========  =============================================
 corner  registers  skew (ps)    nominal     earliest and latest register
-======  =========  ===========  ==========  ===========================================
-SS      35,478     88.0         84.3        ``u_traceback.slot[6]`` 540.8,
-                                            ``lo_set_in[5]`` 628.8
-TT      35,478     82.0         76.3        ``lo_set_in[19]`` 408.6,
-                                            ``u_tile_14/u_adapt.delta_p2_13[3]`` 490.6
-FF      35,478     80.8         75.6        ``lo_set_in[19]`` 332.2,
-                                            ``u_tile_14/u_adapt.delta_p2_13[3]`` 413.1
-======  =========  ===========  ==========  ===========================================
+======  =========  ===========  ==========  =============================================
+SS      35,478     80.4         75.8        ``u_best_state.gather_decisions[19]`` 561.1,
+                                            ``u_thru_bus.south_valid`` 641.5
+TT      35,478     79.7         74.7        ``thru_out_data[64]`` 417.8,
+                                            ``u_tile_11/u_adapt.delta_p2_13[3]`` 497.5
+FF      35,478     85.7         80.6        ``thru_out_data[64]`` 336.2,
+                                            ``u_tile_11/u_adapt.delta_p2_13[3]`` 421.8
+======  =========  ===========  ==========  =============================================
 
-All figures are from flat timing of top-route-8. ``axi_clk`` has no skew
-limit of its own, and its 170 registers lie within 5.8 ps of each other at
-every corner (sign-off run of top-route-8).
+All figures are from flat timing of top-route-9. ``axi_clk`` has no skew
+limit of its own, and its 170 registers lie within 10.2 ps of each other at
+every corner (sign-off run of top-route-9).
 
 Resets
 ------
@@ -245,12 +253,13 @@ Port budgets
 
 Every port delay counts from the clock at a reference register of the block,
 the one whose arrival is nearest the mean of the top's own registers of that
-clock (``row_h1[5]`` for ``clk`` and ``s_axi_rdata[29]`` for ``axi_clk`` at
-SS in the sign-off run of top-route-8). At the clock pin the SoC therefore
-sees each budget shifted by the mean insertion delay of the table above. A
-maximum input delay is the latest the SoC may deliver data to the pin, and a
-maximum output delay the part of the cycle that the SoC takes after the pin. Every minimum is 0, so inputs must hold until the
-reference register's clock edge.
+clock (``u_traceback.output_end[0]`` for ``clk`` and ``u_axi_regs.state[1]``
+for ``axi_clk`` at SS in the sign-off run of top-route-9). At the clock pin
+the SoC therefore sees each budget shifted by the mean insertion delay of the
+table above. A maximum input delay is the latest the SoC may deliver data to
+the pin, and a maximum output delay the part of the cycle that the SoC takes
+after the pin. Every minimum is 0, so inputs must hold until the reference
+register's clock edge.
 
 The budgets in use (``func``, with the scan enable at 0) are in ps.
 
@@ -278,10 +287,10 @@ Both modes assume the same environment at the pins:
 * Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_R``.
 * Every output drives 3.0 fF.
 
-On these assumptions the sign-off run of top-route-8 met setup by 6.8 ps at SS
-and hold by 5.1 ps at SS and 3.1 ps at FF with the tiles as views, and flat
-timing of top-route-8 met setup by 6.8 ps at SS, 65.5 ps at TT and 83.2 ps at
-FF and hold by 5.1 ps at SS, 7.5 ps at TT and 3.1 ps at FF.
+On these assumptions the sign-off run of top-route-9 met setup by 27.4 ps at
+SS and hold by 13.2 ps at SS and 5.0 ps at FF with the tiles as views, and flat
+timing of top-route-9 met setup by 20.4 ps at SS, 69.7 ps at TT and 85.6 ps at
+FF and hold by 13.2 ps at SS, 8.4 ps at TT and 0.8 ps at FF.
 
 Power
 -----
@@ -323,7 +332,7 @@ own, 43.2 um apart in x, and every 43.2 um in y, and VSS is staggered from VDD
 by one strap pair in x and half a pitch in y. A bump is a 16 um pad, so it
 feeds its strap at its centre and 6 um either side along it. The points are
 generated from the top's grid by ``scripts/feed_points.tcl`` into
-``signoff/ashfall_npml.power.toml``, and the sign-off run of top-route-8 used
+``signoff/ashfall_npml.power.toml``, and the sign-off run of top-route-9 used
 these 240 points a rail.
 
 ====  =====  =================================  ==================================  ======
@@ -348,13 +357,13 @@ each SRAM at 2 mW.
 ======  ====  =====  ===============  ================================================  ============
 level   rail  share  drop             worst place                                       run
 ======  ====  =====  ===============  ================================================  ============
-top     VDD   2%     1.450%, 10.2 mV  ``clkload136`` (436.59, 173.07)                   top-route-8
-top     VSS   2%     1.219%, 8.5 mV   ``u_traceback.g_bank[1].u_ram.u_macro``           top-route-8
-tile    VDD   1%     0.067%, 0.47 mV  ``clkbuf_0_clk_regs`` (25.596, 49.95)             tile-route-7
-tile    VSS   1%     0.053%, 0.37 mV  ``delaybuf_1_clk`` (60.426, 45.36)                tile-route-7
+top     VDD   2%     1.420%, 9.9 mV   ``clkbuf_5_21__f_clk_regs`` (437.13, 164.43)      top-route-9
+top     VSS   2%     1.219%, 8.5 mV   ``u_traceback.g_bank[1].u_ram.u_macro``           top-route-9
+tile    VDD   1%     0.067%, 0.47 mV  ``clkbuf_0_clk_regs`` (25.596, 49.95)             tile-route-8
+tile    VSS   1%     0.053%, 0.37 mV  ``delaybuf_1_clk`` (60.426, 45.36)                tile-route-8
 ======  ====  =====  ===============  ================================================  ============
 
-Adding the worst VDD figures of both levels gives 1.52% against the 3%.
+Adding the worst VDD figures of both levels gives 1.49% against the 3%.
 
 Power by workload
 ~~~~~~~~~~~~~~~~~
@@ -381,8 +390,8 @@ made.
 ============  ============  ========  ========  ========  =========  =========  ========
 level         run           total     tiles     SRAMs     own cells  clock      energy
 ============  ============  ========  ========  ========  =========  =========  ========
-one tile      tile-route-7  3.56                          3.56       1.02       27.7 nJ
-whole block   top-route-8   93.58     56.94     25.71     10.93      3.72       729.0 nJ
+one tile      tile-route-8  3.56                          3.56       1.02       27.7 nJ
+whole block   top-route-9   93.34     56.94     25.71     10.69      3.54       727.1 nJ
 ============  ============  ========  ========  ========  =========  =========  ========
 
 Power is in mW, and the clock column is the clock network's share as each
@@ -410,8 +419,8 @@ M1 to M4   inside the SRAMs, with their pins and supply bars on M4
 M5 to M9   power straps, the M8 and M9 mesh across the whole block
 =========  ==============================================================
 
-Routed wire of run top-route-8 by layer, in um: M2 95,943, M3 181,873,
-M4 49,326, M5 64,007, M6 50,785, M7 24,291, none on M1, M8 or M9.
+Routed wire of run top-route-9 by layer, in um: M2 101,154, M3 187,291,
+M4 49,126, M5 63,481, M6 47,681, M7 24,146, none on M1, M8 or M9.
 
 Inside the block:
 
@@ -442,14 +451,21 @@ reset             none, both resets leave the stages alone
 idle              ``thru_out_data`` holds its last value while the valid is low
 flush             two cycles with ``thru_in_valid`` low
 corridor          M7, x 207.296 to 231.424 um (24.128 um), from the floorplan of
-                  run top-route-8
+                  run top-route-9
 pins              south ``thru_in_*`` and north ``thru_out_*``, x 207.376 to
                   231.312 um, on M5 and M7 (see the pin table)
 budgets           625 ps in and 625 ps out on ``clk``
-thinnest hold     +14.3 ps at SS (``u_thru_bus.south_valid`` to
-                  ``u_thru_bus.south_data[72]``), at least +5.1 ps at FF
-                  (flat timing of top-route-8)
+thinnest hold     +21.0 ps at SS (``thru_out_data[53]`` to the scan input of
+                  ``u_thru_bus.south_data[227]``), +0.8 ps at FF at the
+                  ``thru_out_data[137]`` pin (flat timing of top-route-9, the
+                  SS figure queried on its netlists and SPEF)
 ================  ===================================================================
+
+The FF figure is an output hold at the pin. Flat timing takes its port
+reference among every ``clk`` register, tiles included, so its reference
+arrives later than the one described in `Port budgets`_. With that reference,
+the sign-off run of top-route-9 keeps at least 34.7 ps of hold at every output
+at FF.
 
 The data registers of each stage are clock-gated by the valid they belong to,
 and the valid registers run on the free clock. The stage registers are scan
@@ -478,10 +494,11 @@ chain  ports                               clock        length  polarity
 7      ``scan_in[7]`` and ``scan_out[7]``  ``axi_clk``  170     non-inverting
 =====  ==================================  ===========  ======  =============
 
-The lengths are those of the scan shift simulation of top-route-8, which
-traced 35,648 scan flops, all on chains, and passed on every chain. A tile's chains are 1,042 and 1,043
-flops long, and its second chain inverts (scan shift simulation of
-tile-route-7), so each of chains 0 to 3 passes four inversions.
+The lengths are those of the scan shift simulation of top-route-9, which
+traced 35,648 scan flops, all on chains, and passed on every chain. A tile's
+chains are 1,042 and 1,043 flops long, and its second chain inverts (scan
+shift simulation of tile-route-8), so each of chains 0 to 3 passes four
+inversions.
 
 Test settings:
 
@@ -523,10 +540,10 @@ u_traceback.g_bank[2].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 131.
 u_traceback.g_bank[3].u_ram.u_macro  fakeram7_256x32  R0 (N)       403.596, 84.816   403.596, 84.816   8.360 x 42.000
 ===================================  ===============  ===========  ================  ================  ==============
 
-The sign-off run of top-route-8 read the GDS with the SRAM cells empty and
+The sign-off run of top-route-9 read the GDS with the SRAM cells empty and
 took both SRAM masters as black boxes, checked as their LEF pins against the
 block's wires. Its DRC ran on 317 of the die's 1,584 windows and found no
-judged marker (149,184 markers lie in the 16 rules that stock blocks break too
+judged marker (148,089 markers lie in the 16 rules that stock blocks break too
 and are not judged), and LVS passed. The spacing between the real memory
 layouts and the block's routing at their pin edges can only be checked on the
 merged layout, so DRC of the SRAM surroundings is part of the SoC's assembly

@@ -1,18 +1,18 @@
 name,figure,value
 ashfall_npml,bench_bits_per_cycle,2
-ashfall_npml,cell_area_um2,2680.81
+ashfall_npml,cell_area_um2,2626
 ashfall_npml,core_area_um2,152300
 ashfall_npml,die_area_um2,154001
 ashfall_npml,excepted_endpoints,8
 ashfall_npml,exceptions,10
-ashfall_npml,hold_slack_ns,0.00309
+ashfall_npml,hold_slack_ns,0.005
 ashfall_npml,max_delays_ns,13.75
 ashfall_npml,period_ns,1.25
-ashfall_npml,power_mw,93.5787
-ashfall_npml,setup_slack_ns,0.006805
-ashfall_npml,synth_cells,9442
+ashfall_npml,power_mw,93.3419
+ashfall_npml,setup_slack_ns,0.027425
+ashfall_npml,synth_cells,9475
 ashfall_npml,timed_endpoints,14286
-ashfall_npml,wire_length_um,466226
+ashfall_npml,wire_length_um,472879
 npml_tile,bench_bits_per_cycle,2
 npml_tile,cell_area_um2,3341.63
 npml_tile,core_area_um2,5003.86

@@ -16,58 +16,58 @@ the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
 top-route-9 after its four ECO rounds and SLVT stage; the routed tile of run
 tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
-Both levels were **signed off at commit `d792231`**. The full sign-off run of
-each level gave SIGNOFF PASS: the tile (run tile-route-7, whose routed
-database is tile-route-6's) passed 28 groups, and the top (run top-route-8,
-built by the flow of `09d5a1d`) passed 30, DRC, LVS, slack, clocks and the
-outline goal among them. Both runs wrote their figures to `runs/signoff.csv`.
-Flat timing of both finished levels met setup, hold, the cross-tile loop
-and the 100 ps skew limit at SS, TT and FF, and the own checks passed on the
-same databases.
+Both levels are **signed off at commit `cdb4cba`**, with the RTL of the AXI
+fixes. The top (run top-route-9, rebuilt from synthesis on an empty build
+folder) passes 30 groups of its full sign-off run, DRC, LVS, slack, clocks
+and the outline goal among them, on the tile of run tile-route-8, whose full
+run passes 28 groups. Both runs wrote their figures to `runs/signoff.csv`.
+Flat timing of both finished levels meets setup, hold, the cross-tile loop
+and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
+same databases. Release 1.0 is not made (see Open).
 
-The RTL has changed since. Two bench runs showed faults of the AXI set
-window against the interface's Resets and AXI4-Lite sections, and the
-register file now holds set-window transfers while the set engine has a
-write waiting (`fe4ce09`) and takes a transfer at its handshake only
-(`0a76681`). The tile's RTL is unchanged, but the top must be rebuilt from
-synthesis and signed off again, so the current commit is **not signed off**.
-Its rebuild (run top-route-9, both levels from an empty build folder) had not
-finished when this README was written. Release 1.0 is not made (see Open).
-The figures in the table are those of `d792231` unless a row names another
-run. The flow and documents are those of the commit that carries this README.
+The RTL changed after the first sign-off of both levels (`d792231`, top-route-8
+on tile-route-7). Two bench runs showed faults of the AXI set window against
+the interface's Resets and AXI4-Lite sections, and the register file now
+holds set-window transfers while the set engine has a write waiting
+(`fe4ce09`) and takes a transfer at its handshake only (`0a76681`). The
+tile's RTL is unchanged, and its rebuild gave its views byte for byte.
+Figures come from the runs and commits named in each row, whose records are
+in `runs/`. The flow and documents are those of the commit that carries this
+README.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, top sign-off at `d792231` |
-| bit-exact against the model | every case | 12 model cases and 10 bench runs pass | bench group of the top's sign-off at `d792231`; `make check-cases` in CI |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 98.6% / 97.2% | coverage group of both sign-off runs at `d792231` |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels; top 18 of 20 control mutants caught, survivors 96 and 97 proved equivalent; tile 19 of 20, survivor 103 (see Open) | mutants group of the CI run at `16b7cbc` (top) and of tile-route-8's sign-off |
-| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-7, sign-off at `d792231` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`); with `--release` at `e475453`, SIGNOFF PASS (29 groups, record within its bars) | tile-route-7: full run at `d792231` (and `b2b5cb7`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +6.8 ps (SS), +65.5 (TT), +83.2 (FF); hold +5.1 ps (SS), +7.5 (TT), +3.1 (FF), on the tile views; clock-pin slew 44.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-8, full run at `d792231` (81 min at `-j 8`) |
-| cross-tile loop | meets setup at 800 MHz | flat timing: setup +33.7 ps (SS), +346.9 ps (TT), +518.5 ps (FF); hold +158.7 / +115.7 / +89.7 ps | flat timing of top-route-8 finished, at `d792231` |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +6.8 ps (SS), +65.5 ps (TT), +83.2 ps (FF); hold +5.1 ps (SS), +7.5 ps (TT), +3.1 ps (FF) | flat timing of top-route-8 finished, at `d792231` |
-| core-clock skew, all registers | at most 100 ps | 88.0 ps at SS, 82.0 ps at TT, 80.8 ps at FF (flat, with SPEF, 35,478 registers) | flat timing of top-route-8 finished, at `d792231` |
-| skew between tile clock pins | 30 ps | 16.2 ps at SS on extraction (347.6 to 363.8 ps) | top-route-8 finished, its extraction |
-| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.45% from the bumps of the specification (sign-off) | tile-route-7 and top-route-8, sign-off at `d792231` |
-| power | no target; TT, `workload` bench activity | tile 3.56 mW; top 93.6 mW, of which 82.7 mW in the sixteen tiles and six SRAMs, leakage 0.80 mW (SS and FF not run) | tile-route-7 and top-route-8, sign-off at `d792231` |
-| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-7 and top-route-8, sign-off at `d792231` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, top sign-off at `cdb4cba` |
+| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of the top's sign-off at `cdb4cba`; `make check-cases` in CI |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 98.8% / 97.3% | coverage group of the sign-off runs of tile-route-8 and top-route-9 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 96 and 97 proved equivalent (`make mutant-proofs`); tile 19 of 20 in control, survivor 103 (see Open) | mutants group of the sign-off runs of top-route-9 (`cdb4cba`) and tile-route-8 |
+| tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-8, sign-off at `16b7cbc` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`, equal to tile-route-7's) | tile-route-8: full run at `16b7cbc`, 43 min at `-j 3`; tile-route-7 at `d792231` before |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +27.4 ps (SS), +175.6 (TT), +247.3 (FF); hold +13.3 ps (SS), +8.4 (TT), +5.0 (FF), on the tile views; clock-pin slew 45.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-9, full run at `cdb4cba` (29 min at `-j 12`) |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +46.6 ps (SS), +343.9 ps (TT), +503.1 ps (FF); hold +153.1 / +110.9 / +85.7 ps | flat timing of top-route-9 finished, at `cdb4cba` |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS), +69.7 ps (TT), +85.6 ps (FF); hold +13.2 ps (SS), +8.4 ps (TT), +0.8 ps (FF) | flat timing of top-route-9 finished, at `cdb4cba` |
+| core-clock skew, all registers | at most 100 ps | 80.4 ps at SS, 79.7 ps at TT, 85.7 ps at FF (flat, with SPEF, 35,478 registers) | flat timing of top-route-9 finished, at `cdb4cba` |
+| skew between tile clock pins | 30 ps | 17.4 ps at SS on extraction (356.9 to 374.3 ps) | top-route-9 finished, its extraction |
+| static IR drop | 1% tile, 2% top | tile 0.07%, top 1.42% from the bumps of the specification (sign-off) | tile-route-8 and top-route-9 sign-off runs |
+| power | no target; `workload` bench activity | tile 3.56 mW at TT (3.11 at SS, 4.72 at FF); top 93.3 mW at TT with its sixteen tiles and six SRAMs (SS and FF not run) | tile-route-8 (power group alone at SS and FF) and top-route-9 sign-off runs |
+| outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-8 and top-route-9 sign-off runs |
 | tile views against flat timing | no target | setup through a tile output at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs 7.6, dec_out 10.0), against 27.9 ps before the views carried the clock transition; hold easier on the views in every class | `make view-compare` on top-route-4 finished (`fb8dcfa` scripts) |
-| SLVT share | at most 28% of all cells | 6.5% of 427,168 cells (16 tiles and the top) | `make vt-design` on tile-route-7 and top-route-8 |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-7 and top-route-8, sign-off at `d792231` |
-| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top 0 (317 of 1,584 windows; the deck's stock markers 149,184), with the SRAM cells streamed empty | tile-route-7 and top-route-8, sign-off at `d792231` |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on tile-route-7 and top-route-8 |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` at `d792231` |
+| SLVT share | at most 28% of all cells | 6.6% of 426,433 cells (16 tiles and the top) | `make vt-design` on tile-route-8 and top-route-9 |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | tile-route-8 and top-route-9 sign-off runs |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 64 windows); top 0 (317 of 1,584 windows; the deck's stock markers 148,089), with the SRAM cells streamed empty | tile-route-8 and top-route-9 sign-off runs |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on tile-route-8 and top-route-9 |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` at `e093094` |
 | tile starting utilization | 58% | 57.2% core, 67% routed | tile-route-3 `ebe7368` |
 | die aspect, channels | 1.25, at most 12 um | 1.2500; 11.664 and 11.88 um | top floorplan `50de029` |
-| cells | about 365,000 | 368,370 at synthesis; 427,168 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-8 |
+| cells | about 365,000 | 368,425 at synthesis (top 9,497 after the AXI fixes); 426,433 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, top-route-9 |
 
 ## What is closed and what is open
 
-Closed: the sign-off of both levels (SIGNOFF PASS at `d792231`, top-route-8
-on tile-route-7), the specification (`doc/plan.rst`, `doc/interface.rst`), the design
+Closed: the sign-off of both levels (SIGNOFF PASS at `cdb4cba`, top-route-9
+on tile-route-8, and before the AXI fixes at `d792231`), the two AXI set-window
+faults, the proofs of the top's surviving mutants, the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the NumPy model and its cases, the RTL of both levels, the
 testbench with 90% coverage at both levels (in CI), the constraints of both
 modes, the flow of both levels from synthesis to GDS with an ECO stage, the
@@ -103,25 +103,24 @@ the third round had repaired hold before its new clock nets had wires, and a
 BUFx2 stage of the first round drove two slew buffers far apart with a
 124 ps edge. A fourth round (`flow/top_eco4.tcl`) gives such a driver a
 BUFx4 in place and repairs setup and hold on the third round's extraction (8
-hold buffers, 18 nets rerouted). Its build, top-route-8, is the one signed
-off.
+hold buffers, 18 nets rerouted). Its build, top-route-8, was signed off at
+`d792231`. Top-route-9 rebuilt both levels on the AXI fixes: its first ECO
+round stopped on a pin without access point (DRT-1231), and since `e093094`
+a round takes the wires off that pin's net and routes again in a session of
+its own. Its four rounds then left nothing for the fourth to mend, and the
+build passed sign-off on its first run.
 
 Open:
 
-* Release 1.0 is not made, and the top at this commit is not signed off.
-  The machine was replaced, so both levels were rebuilt from synthesis on an
-  empty folder (tile-route-8 and top-route-9). The tile took 34.5 minutes,
-  gave the committed views byte for byte and passed its full sign-off (43
-  minutes). The top at 12 threads took 13 minutes from floorplan to the
-  clock tree and 31.5 minutes to route (0 violations, against 93.5 minutes
-  at 10 threads on a shared machine in top-route-5). Its first ECO round
-  stopped on a pin without access point (DRT-1231) and kept the routed
-  database; with the retry of `e093094` it routed clean in 3,258 s (the
-  router's stopped run ended 28 minutes in, and the retry in a session of
-  its own took 26 minutes). The later rounds, the
-  finish and the top's sign-off had not run when this commit was made, so the
-  whole build's wall time is not yet known; with rounds of 30 to 50 minutes
-  it comes to about five hours before the top's sign-off run.
+* Release 1.0 is not made: the fresh-clone `make -k -j2 signoff` and the
+  `--release` runs at one commit, and `runs/release-1.0.rst`, are still to
+  come. The rebuild of this session (tile-route-8 and top-route-9, on an
+  empty folder) gives the times: the tile 34.5 minutes to its views and 43
+  minutes of sign-off at `-j 3`; the top 2.6 hours of stages from synthesis
+  to its views (route 31.5 minutes at 12 threads, four ECO rounds 1.8 hours,
+  of which 28 minutes went to the router run that stopped on DRT-1231), then
+  29 minutes of sign-off at `-j 12` and 16 minutes of flat timing. With the
+  tile's sign-off beside the top's build, the whole comes to about 4 hours.
 * Tile mutant 103 (stage 13's clock gate held open) survives the draw. It
   changes `pm_out` and `pm_obs` in a cycle without a step after reset (5
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
@@ -189,9 +188,9 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `16b7cbc` with an empty HOME it passed in 21.2 minutes, beside the
-tile's build at 8 threads (earlier: `5bbc8a6` in 31.1 minutes beside a layout
-run and two sign-off runs, and `f074db5` in 16.6 minutes on an idle machine).
+of commit `e093094` with an empty HOME it passed in 22.1 minutes, beside the
+top's ECO rounds at 12 threads (`16b7cbc` in 21.2 minutes beside the tile's
+build, and `f074db5` in 16.6 minutes on an idle machine).
 At `16b7cbc` the mutant draw of the top leaves two control survivors, 96
 and 97, both in the logic of `entry_data` (see Open).
 
