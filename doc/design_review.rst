@@ -68,9 +68,9 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - Loop budget between register clock pins with ideal clocks; pm port
        delays derived after the tile's clock tree.
      - tile placement timing at SS; flat loop slack at every corner (flat
-       timing of run top-route-8, finished: setup +33.7 ps at SS,
-       +346.9 ps at TT and +518.5 ps at FF, hold +158.7, +115.7 and
-       +89.7 ps)
+       timing of run top-route-9, finished: setup +46.6 ps at SS,
+       +343.9 ps at TT and +503.1 ps at FF, hold +153.1, +110.9 and
+       +85.7 ps)
    * - R7
      - One set chain per eight states touches only diagonally and needs a
        2-pitch hop.

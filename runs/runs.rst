@@ -306,11 +306,11 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
    * - top-route-9
      - e093094
      - ashfall_npml
-     - rebuild from synthesis after the AXI fixes, 12 threads; ECO rounds 1 and 2
-     - +28.1 (extracted, after round 1)
+     - rebuild from synthesis after the AXI fixes, 12 threads; four ECO rounds, SLVT stage, GDS, views; flat timing; full sign-off at cdb4cba
+     - +20.4 (flat, SS)
+     - 0.0 (flat, SS)
+     - +0.8 (flat, FF)
      - 0
-     - -3.3 (extracted, after round 1)
      - 0
-     - 0
-     - \-
-     - ``top-routing.rst``; build not finished at this record
+     - 2,626
+     - ``top-routing.rst``; SIGNOFF PASS (30 groups); skew 85.7 ps
