@@ -188,9 +188,9 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `e093094` with an empty HOME it passed in 22.1 minutes, beside the
-top's ECO rounds at 12 threads (`16b7cbc` in 21.2 minutes beside the tile's
-build, and `f074db5` in 16.6 minutes on an idle machine).
+of commit `83a9c38` with an empty HOME it passed in 20.0 minutes, beside the
+release-bar runs of both levels (`e093094` in 22.1 minutes beside the top's
+ECO rounds, and `f074db5` in 16.6 minutes on an idle machine).
 At `16b7cbc` the mutant draw of the top leaves two control survivors, 96
 and 97, both in the logic of `entry_data` (see Open).
 
