@@ -384,8 +384,7 @@ FF      4.72      1.39      0.022      36.8 nJ
 ======  ========  ========  =========  ========
 
 The kit's SS corner is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at
-0 C, so leakage is highest at SS. The top's SS and FF runs have not been
-made.
+0 C, so leakage is highest at SS.
 
 ============  ============  ========  ========  ========  =========  =========  ========
 level         run           total     tiles     SRAMs     own cells  clock      energy
@@ -401,6 +400,23 @@ views (the power check's instance report) plus the 2 mW a macro of the
 configuration. The SRAMs have typical views only, so their share is an
 estimate. Leakage is 0.80 mW at the top, 0.77 mW of it in the SRAMs, and
 0.034 mW in a tile.
+
+The top's power group alone at SS and FF (top-route-9, ``-D power_corner``)
+gives 91.51 and 96.66 mW. Those runs still count each tile at the 3.559 mW of
+its TT run, and the SRAMs at their one view, so only the top's own cells
+change with the corner. With each tile at its own run of the same corner, the
+whole block comes to:
+
+======  =========  ==========  ========  ========
+corner  own cells  16 tiles    SRAMs     total
+======  =========  ==========  ========  ========
+SS      8.85       49.76       25.71     84.33
+TT      10.69      56.94       25.71     93.34
+FF      14.00      75.55       25.71     115.27
+======  =========  ==========  ========  ========
+
+The SS and FF totals are sums of the runs named above, not the figure of one
+run.
 
 Layers, keep-outs and halo
 --------------------------
@@ -561,8 +577,8 @@ What was not analysed
 * Scan beyond a zero-delay shift. The scan simulation is zero-delay and
   two-state, pulses both clocks from one source and checks shift only. Shift
   timing is covered by the ``shift`` constraints, and capture by ``func``.
-* The top's power at SS and FF, dynamic IR drop and glitch power. Power and
-  IR drop come from one workload with zero-delay activity, and IR drop from
-  its TT power.
+* Dynamic IR drop, glitch power, and the SRAMs' power at SS and FF. Power
+  and IR drop come from one workload with zero-delay activity, IR drop from
+  its TT power, and the SRAMs have typical views only.
 * The SRAMs' timing, which rests on the kit's typical views with a 10% derate
   at every corner.

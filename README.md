@@ -51,7 +51,7 @@ README.
 | core-clock skew, all registers | at most 100 ps | 80.4 ps at SS, 79.7 ps at TT, 85.7 ps at FF (flat, with SPEF, 35,478 registers) | flat timing of top-route-9 finished, at `cdb4cba` |
 | skew between tile clock pins | 30 ps | 17.4 ps at SS on extraction (356.9 to 374.3 ps) | top-route-9 finished, its extraction |
 | static IR drop | 1% tile, 2% top | tile 0.07%, top 1.42% from the bumps of the specification (sign-off) | tile-route-8 and top-route-9 sign-off runs |
-| power | no target; `workload` bench activity | tile 3.56 mW at TT (3.11 at SS, 4.72 at FF); top 93.3 mW at TT with its sixteen tiles and six SRAMs (SS and FF not run) | tile-route-8 (power group alone at SS and FF) and top-route-9 sign-off runs |
+| power | no target; `workload` bench activity | tile 3.11 / 3.56 / 4.72 mW at SS / TT / FF; whole block 84.3 / 93.3 / 115.3 mW, of which the top's own cells 8.9 / 10.7 / 14.0 (SS and FF summed from the runs of each level at that corner) | tile-route-8 and top-route-9: full sign-off runs at TT, power group alone with `-D power_corner` at SS and FF |
 | outline (die area) | tile at most 5,320 um2, top at most 154,100 um2 | tile 73.44 x 72.36 um (5,314.1 um2, core 5,003.9); top 438.75 x 351.0 um (154,001 um2, core 152,300); both goals pass | tile-route-8 and top-route-9 sign-off runs |
 | tile views against flat timing | no target | setup through a tile output at most 13.6 ps easier on the views than flat at SS (pm_out; pm_obs 7.6, dec_out 10.0), against 27.9 ps before the views carried the clock transition; hold easier on the views in every class | `make view-compare` on top-route-4 finished (`fb8dcfa` scripts) |
 | SLVT share | at most 28% of all cells | 6.6% of 426,433 cells (16 tiles and the top) | `make vt-design` on tile-route-8 and top-route-9 |
