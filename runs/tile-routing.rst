@@ -358,3 +358,14 @@ tile-route-7:
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    figures: bench_bits_per_cycle=2 synth_cells=22433 die_area_um2=5314.1 core_area_um2=5003.9 cell_area_um2=3341.6 wire_length_um=89981 power_mw=3.5589 period_ns=1.25 setup_slack_ns=0.007461 hold_slack_ns=0.003162 timed_endpoints=8510 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS npml_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+The release bars at ``83a9c38`` on the same database (``signoff run
+signoff/npml_tile.toml --release -j 3``, 41 minutes beside the top's release
+run) pass as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2436 s
+   PASS  mutants      2 of 2 items passed, 2470 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS npml_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults

@@ -23,7 +23,10 @@ and the outline goal among them, on the tile of run tile-route-8, whose full
 run passes 28 groups. Both runs wrote their figures to `runs/signoff.csv`.
 Flat timing of both finished levels meets setup, hold, the cross-tile loop
 and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
-same databases. Release 1.0 is not made (see Open).
+same databases. With `--release` at `83a9c38`, both levels give SIGNOFF PASS
+on the same databases as well (top 31 groups, tile 29, records within their
+bars). Release 1.0 is not made, since those databases come from this
+session's build stage by stage and not from a fresh clone (see Open).
 
 The RTL changed after the first sign-off of both levels (`d792231`, top-route-8
 on tile-route-7). Two bench runs showed faults of the AXI set window against
@@ -112,9 +115,10 @@ build passed sign-off on its first run.
 
 Open:
 
-* Release 1.0 is not made: the fresh-clone `make -k -j2 signoff` and the
-  `--release` runs at one commit, and `runs/release-1.0.rst`, are still to
-  come. The rebuild of this session (tile-route-8 and top-route-9, on an
+* Release 1.0 is not made: the fresh-clone `make -k -j2 signoff` with the
+  `--release` runs on its result, and `runs/release-1.0.rst`, are still to
+  come. The release bars pass at `83a9c38` on this session's databases (top
+  40 minutes at `-j 8`, tile 41 minutes at `-j 3`). The rebuild of this session (tile-route-8 and top-route-9, on an
   empty folder) gives the times: the tile 34.5 minutes to its views and 43
   minutes of sign-off at `-j 3`; the top 2.6 hours of stages from synthesis
   to its views (route 31.5 minutes at 12 threads, four ECO rounds 1.8 hours,
