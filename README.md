@@ -25,8 +25,8 @@ Flat timing of both finished levels meets setup, hold, the cross-tile loop
 and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
 same databases. With `--release` at `83a9c38`, both levels give SIGNOFF PASS
 on the same databases as well (top 31 groups, tile 29, records within their
-bars). Release 1.0 is not made, since those databases come from this
-session's build stage by stage and not from a fresh clone (see Open).
+bars). Release 1.0 is not made, since those databases were built stage by
+stage and not by a fresh clone's `make signoff` (see Open).
 
 The RTL changed after the first sign-off of both levels (`d792231`, top-route-8
 on tile-route-7). Two bench runs showed faults of the AXI set window against
@@ -117,9 +117,10 @@ Open:
 
 * Release 1.0 is not made: the fresh-clone `make -k -j2 signoff` with the
   `--release` runs on its result, and `runs/release-1.0.rst`, are still to
-  come. The release bars pass at `83a9c38` on this session's databases (top
-  40 minutes at `-j 8`, tile 41 minutes at `-j 3`). The rebuild of this session (tile-route-8 and top-route-9, on an
-  empty folder) gives the times: the tile 34.5 minutes to its views and 43
+  come. The release bars pass at `83a9c38` on the databases of tile-route-8
+  and top-route-9 (top 40 minutes at `-j 8`, tile 41 minutes at `-j 3`).
+  That rebuild, on an empty folder, gives the times: the tile 34.5 minutes
+  to its views and 43
   minutes of sign-off at `-j 3`; the top 2.6 hours of stages from synthesis
   to its views (route 31.5 minutes at 12 threads, four ECO rounds 1.8 hours,
   of which 28 minutes went to the router run that stopped on DRT-1231), then
