@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
+BUILD ?= build
 LEVELS := npml_tile ashfall_npml
 
 export THREADS
@@ -56,10 +57,16 @@ signoff-npml_tile: views-npml_tile
 signoff-ashfall_npml: views-npml_tile views-ashfall_npml signoff-npml_tile
 	signoff run signoff/ashfall_npml.toml -j $(SIGNOFF_JOBS_ashfall_npml)
 
-own-checks: scan-sim-npml_tile scan-sim-ashfall_npml four-state flat-timing vt-design \
+# On an empty build folder make finds no rule for the flat-timing views and
+# the final checks' reports, which name the finished databases, so the checks
+# run in a make of their own once both levels are finished.
+own-checks: $(BUILD)/npml_tile/final.odb $(BUILD)/ashfall_npml/final.odb
+	$(MAKE) own-checks-run
+
+own-checks-run: scan-sim-npml_tile scan-sim-ashfall_npml four-state flat-timing vt-design \
   check-final-npml_tile check-final-ashfall_npml
 
-.PHONY: signoff signoff-npml_tile signoff-ashfall_npml own-checks
+.PHONY: signoff signoff-npml_tile signoff-ashfall_npml own-checks own-checks-run
 
 include flow/flow.mk
 -include flow/top.mk
