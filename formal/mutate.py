@@ -12,7 +12,9 @@ ROOT = Path(__file__).resolve().parent.parent
 # the top, and stage13-open and swap-stuck 103 and 102 at the tile. Each edit
 # changes only the logic that the drawn mutant changes.
 # entry-data-hold is not in the draw and serves as a mutant that the bench
-# kills.
+# kills. adapt-en-late is not in the draw either: the best-state search sends
+# adapt_en a cycle late, so the first step of a sector takes the best state
+# of the cycle before it, which holds no step.
 MUTATIONS = {
     "entry-data-other-states": (
         "rtl/axi_regs.sv",
@@ -65,6 +67,13 @@ MUTATIONS = {
         "npml_tile_mutant",
         [
             ("valid[12] || !rst_n", "valid[12] || !1'b0"),
+        ],
+    ),
+    "adapt-en-late": (
+        "rtl/best_state.sv",
+        "best_state",
+        [
+            ("adapt_en <= 16'(1) << best;", "adapt_en <= 16'(1) << best_15;"),
         ],
     ),
     "swap-stuck": (
