@@ -129,8 +129,11 @@ Open:
 * Tile mutant 103 (stage 13's clock gate held open) survives the draw. It
   changes `pm_out` and `pm_obs` in a cycle without a step after reset (5
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
-  cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). That
-  the top ignores those outputs in such cycles is argued, not proved.
+  cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). A
+  second proof shows that the top reads those outputs only in such cycles
+  (two tops, k-induction, depth 28, `make mutant-proofs` at `2a00c33`). Two
+  steps that join the proofs are argued, not proved (Mutant proofs, Mutant
+  103).
 
 The top's control survivors of the draw at `16b7cbc`, 96 and 97, both change
 only the next value of `entry_data`, and both are proved equivalent to the
