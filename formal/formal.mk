@@ -20,7 +20,8 @@ formal_run = $(PYTHON) formal/mutate.py $(1) --out $(FORMAL_DIR)/src/$(1) > /dev
 
 # Mutants 96 and 97 under the interface's reset and AXI rules, and mutant 103
 # at the tile ports in the cycles that carry a step, each with a cover task.
-# The consumer proof adds the top's half of mutant 103: the tile outputs
+# steps_top repeats the tile proof with the tiles' reset timing in the top,
+# and the consumer proof adds the top's half of mutant 103: the tile outputs
 # reach the top's outputs only in the cycles that carry a step.
 mutant-proofs:
 	@mkdir -p $(FORMAL_DIR)
@@ -31,18 +32,21 @@ mutant-proofs:
 	( $(call formal_run,entry-data-no-handshake,entry_data,rules_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,stage13,steps,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,stage13,steps_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,stage13-open,stage13,steps_top,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,stage13-open,stage13,steps_top_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,consumer,consumer,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,stage13-open,consumer,consumer_cover,PASS,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 
-# The same proofs on three mutants that the bench kills must end with a
-# counterexample: entry_data never loaded, the tile's mutant 102, and a
-# best-state search that sends adapt_en a cycle late.
+# The same proofs on three broken versions must end with a counterexample:
+# entry_data never loaded, the tile's mutant 102 (in both tile proofs), and
+# a best-state search that sends adapt_en a cycle late.
 mutant-proofs-broken:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
 	( $(call formal_run,entry-data-hold,entry_data,rules,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,swap-stuck,stage13,steps,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
+	( $(call formal_run,swap-stuck,stage13,steps_top,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
 	( $(call formal_run,adapt-en-late,consumer,consumer_broken,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 

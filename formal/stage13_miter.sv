@@ -30,23 +30,45 @@ module stage13_miter (
 
   // CLOCK AND RESET
   // The reset is held low for the first four cycles, and the copies are
-  // compared from then on.
-  logic [2:0] initial_edges = 3'd0;
+  // compared from then on. With TOP_RESET the tile sees its reset as in the
+  // top: the four flops between the pin and the tiles power up free, so rst_n
+  // is free for four cycles and low for the next four, and the copies are
+  // compared from cycle 8, the top's first cycle after the pin's reset.
+`ifdef TOP_RESET
+  localparam logic [3:0] FIRST_RESET_END = 4'd8;
+  localparam logic [3:0] FREE_RESET_END = 4'd4;
+`else
+  localparam logic [3:0] FIRST_RESET_END = 4'd4;
+  localparam logic [3:0] FREE_RESET_END = 4'd0;
+`endif
+
+  logic [3:0] initial_edges = 4'd0;
   logic       checking;
+  logic       reset_free;
 
   always_ff @(posedge clk) begin
     if (!checking) begin
-      initial_edges <= initial_edges + 3'd1;
+      initial_edges <= initial_edges + 4'd1;
     end
   end
 
-  assign checking = (initial_edges == 3'd4);
+  assign checking = (initial_edges == FIRST_RESET_END);
+  assign reset_free = (initial_edges < FREE_RESET_END);
 
   reset_rule u_reset_rule (
     .clk       (clk),
-    .rst_pin_n (rst_n),
-    .released  (checking)
+    .rst_pin_n (rst_n || reset_free),
+    .released  (checking || reset_free)
   );
+
+  // Tile port rules and neighbour inputs hold from the comparison on.
+  logic rules_hold;
+
+`ifdef TOP_RESET
+  assign rules_hold = checking;
+`else
+  assign rules_hold = 1'b1;
+`endif
 
   // STEPS
   // Bit k is set in the cycle in which a step is in the stage k registers,
@@ -64,7 +86,7 @@ module stage13_miter (
 
   always_comb begin
     assume (!scan_en);
-    if (smp_valid && !smp_start) begin
+    if (rules_hold && smp_valid && !smp_start) begin
       assume (steps[4]);
     end
   end
@@ -85,11 +107,11 @@ module stage13_miter (
   assign mutant_adapt_en = other_adapt_en;
 
   always_comb begin
-    if (steps[13]) begin
+    if (rules_hold && steps[13]) begin
       assume (mutant_pm_in[0] == pm_in_0 && mutant_pm_in[1] == pm_in_1);
       assume (mutant_pm_in[2] == pm_in_2 && mutant_pm_in[3] == pm_in_3);
     end
-    if (steps[15]) begin
+    if (rules_hold && steps[15]) begin
       assume (mutant_adapt_en == adapt_en);
     end
   end
@@ -199,7 +221,7 @@ module stage13_miter (
 `define SAME_STAGE13 (`SAME(u_acs.pm_out) && `SAME(u_acs.dec_out) && `SAME(u_acs.pm_obs) \
     && `SAME(u_adapt.bank_13) && `SAME(u_adapt.delta_p1_13) && `SAME(u_adapt.delta_p2_13) \
     && `SAME(u_adapt.delta_w_13))
-`define SAME_REST (`SAME(valid) && `SAME(h0) && `SAME(h1) && `SAME(h2) && `SAME(adapt_16) \
+`define SAME_FRONT (`SAME(valid) && `SAME(h0) && `SAME(h1) && `SAME(h2) \
     && `SAME(start_4) && `SAME(swap_4) && `SAME(sample_0) && `SAME(sample_1) \
     && `SAME(u_noise.start_out) && `SAME(u_noise.history_0) && `SAME(u_noise.history_1) \
     && `SAME(u_noise.noise_0) && `SAME(u_noise.noise_1) && `SAME(u_noise.noise_m1) \
@@ -209,23 +231,25 @@ module stage13_miter (
     && `SAME(u_branch_metric.start_8) && `SAME(u_branch_metric.bank_8) \
     && `SAME(u_branch_metric.start_9) && `SAME(u_branch_metric.bank_9) \
     && `SAME(u_branch_metric.start_out) && `SAME(u_branch_metric.bank_out) \
-    && `SAME(u_acs.start_11) && `SAME(u_acs.metric_11) && `SAME(u_acs.diff_11) \
-    && `SAME(u_acs.start_dec_11) && `SAME(u_acs.start_12) && `SAME(u_acs.metric_12) \
-    && `SAME(u_acs.diff_12) && `SAME(u_acs.start_dec_12) && `SAME(u_acs.start_pm_12) \
-    && `SAME(u_adapt.bank_11) && `SAME(u_adapt.delta_p1_11) && `SAME(u_adapt.delta_p2_11) \
-    && `SAME(u_adapt.delta_w_11) && `SAME(u_adapt.bank_12) && `SAME(u_adapt.delta_p1_12) \
-    && `SAME(u_adapt.delta_p2_12) && `SAME(u_adapt.delta_w_12) \
-    && `SAME(u_adapt.bank_14) && `SAME(u_adapt.branch_14) && `SAME(u_adapt.delta_p1_14) \
-    && `SAME(u_adapt.delta_p2_14) && `SAME(u_adapt.delta_w_14) \
-    && `SAME(u_adapt.bank_15) && `SAME(u_adapt.branch_15) && `SAME(u_adapt.delta_p1_15) \
-    && `SAME(u_adapt.delta_p2_15) && `SAME(u_adapt.delta_w_15) \
-    && `SAME(u_adapt.update_bank) && `SAME(u_adapt.update_branch) \
-    && `SAME(u_adapt.delta_p1_16) && `SAME(u_adapt.delta_p2_16) && `SAME(u_adapt.delta_w_16) \
-    && `SAME(u_set_banks.active_bank) \
-    && `SAME(u_set_banks.g_bank[0].g_branch[0].word) && `SAME(u_set_banks.g_bank[0].g_branch[1].word) \
+    && `SAME(u_set_banks.active_bank))
+`define SAME_STAGE11 (`SAME(u_acs.start_11) && `SAME(u_acs.metric_11) && `SAME(u_acs.diff_11) \
+    && `SAME(u_acs.start_dec_11) && `SAME(u_adapt.bank_11) && `SAME(u_adapt.delta_p1_11) \
+    && `SAME(u_adapt.delta_p2_11) && `SAME(u_adapt.delta_w_11))
+`define SAME_STAGE12 (`SAME(u_acs.start_12) && `SAME(u_acs.metric_12) && `SAME(u_acs.diff_12) \
+    && `SAME(u_acs.start_dec_12) && `SAME(u_acs.start_pm_12) && `SAME(u_adapt.bank_12) \
+    && `SAME(u_adapt.delta_p1_12) && `SAME(u_adapt.delta_p2_12) && `SAME(u_adapt.delta_w_12))
+`define SAME_STAGE14 (`SAME(u_adapt.bank_14) && `SAME(u_adapt.branch_14) \
+    && `SAME(u_adapt.delta_p1_14) && `SAME(u_adapt.delta_p2_14) && `SAME(u_adapt.delta_w_14))
+`define SAME_STAGE15 (`SAME(u_adapt.bank_15) && `SAME(u_adapt.branch_15) \
+    && `SAME(u_adapt.delta_p1_15) && `SAME(u_adapt.delta_p2_15) && `SAME(u_adapt.delta_w_15))
+`define SAME_STAGE16 (`SAME(adapt_16) && `SAME(u_adapt.update_bank) && `SAME(u_adapt.update_branch) \
+    && `SAME(u_adapt.delta_p1_16) && `SAME(u_adapt.delta_p2_16) && `SAME(u_adapt.delta_w_16))
+`define SAME_SETS (`SAME(u_set_banks.g_bank[0].g_branch[0].word) && `SAME(u_set_banks.g_bank[0].g_branch[1].word) \
     && `SAME(u_set_banks.g_bank[0].g_branch[2].word) && `SAME(u_set_banks.g_bank[0].g_branch[3].word) \
     && `SAME(u_set_banks.g_bank[1].g_branch[0].word) && `SAME(u_set_banks.g_bank[1].g_branch[1].word) \
     && `SAME(u_set_banks.g_bank[1].g_branch[2].word) && `SAME(u_set_banks.g_bank[1].g_branch[3].word))
+`define SAME_REST (`SAME_FRONT && `SAME_STAGE11 && `SAME_STAGE12 && `SAME_STAGE14 && `SAME_STAGE15 \
+    && `SAME_STAGE16 && `SAME_SETS)
 
   // BRANCH METRIC DATAPATH
   // The run script cuts the metric and delta outputs of the branch metric
@@ -240,11 +264,27 @@ module stage13_miter (
     tile.u_branch_metric.noise_m2[0], tile.u_branch_metric.noise_m2[1], \
     tile.u_branch_metric.noise_m2[2], tile.u_branch_metric.noise_m2[3], tile.stage_enable[10:6]}
 
+`ifdef TOP_RESET
+  // With TOP_RESET this holds from cycle 8 on, for a step in stage 10. The
+  // copies may write different updates into the sets before the tile reset,
+  // which restores them. The first step after it reaches stage 10 in cycle
+  // 15, so every stage of its datapath loaded from inputs compared here.
+  always_comb begin
+    if (checking && u_original.valid[10]) begin
+      assume (`SAME(u_branch_metric.metric) && `SAME(u_branch_metric.delta_w));
+      assume (`SAME(u_branch_metric.delta_p1) && `SAME(u_branch_metric.delta_p2));
+    end
+    if (checking) begin
+      assert (`BRANCH_INPUTS(u_original) == `BRANCH_INPUTS(u_mutant));
+    end
+  end
+`else
   always_comb begin
     assume (`SAME(u_branch_metric.metric) && `SAME(u_branch_metric.delta_w));
     assume (`SAME(u_branch_metric.delta_p1) && `SAME(u_branch_metric.delta_p2));
     assert (`BRANCH_INPUTS(u_original) == `BRANCH_INPUTS(u_mutant));
   end
+`endif
 
   // POWER-UP
   logic power_up = 1'b1;
@@ -264,10 +304,35 @@ module stage13_miter (
   // INDUCTION INVARIANTS
   always_comb begin
     assert (u_original.valid == steps);
+`ifdef TOP_RESET
+    // Before the tile reset only the registers in front of the add-compare-
+    // select agree. The tile reset clears the step flags and the sets, and
+    // from then on each stage agrees whenever it holds a step.
+    assert (`SAME_FRONT);
+    assert (initial_edges <= FIRST_RESET_END);
+    if (power_up) begin
+      assert (initial_edges == 4'd0);
+    end
+    if (!checking) begin
+      assert (u_reset_rule.low_edges == (reset_free ? 3'd0 : 3'(initial_edges - FREE_RESET_END)));
+      if (initial_edges > FREE_RESET_END) begin
+        assert (steps == '0 && `SAME_SETS);
+      end
+    end else begin
+      assert (`SAME_SETS);
+      if (steps[11]) assert (`SAME_STAGE11);
+      if (steps[12]) assert (`SAME_STAGE12);
+      if (steps[13]) assert (`SAME_STAGE13);
+      if (steps[14]) assert (`SAME_STAGE14);
+      if (steps[15]) assert (`SAME_STAGE15);
+      if (steps[16]) assert (`SAME_STAGE16);
+    end
+`else
     assert (`SAME_REST);
     if (steps[13]) begin
       assert (`SAME_STAGE13);
     end
+`endif
 
     // a step that does not open a sector has its predecessor one stage on
     if (checking) begin
