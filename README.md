@@ -131,9 +131,9 @@ Open:
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
   cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). A
   second proof shows that the top reads those outputs only in such cycles
-  (two tops, k-induction, depth 28, `make mutant-proofs` at `2a00c33`). Two
-  steps that join the proofs are argued, not proved (Mutant proofs, Mutant
-  103).
+  (two tops, k-induction, depth 28, `make mutant-proofs` at `96c5c6a`). The
+  induction over cycles that joins the two proofs is argued, not proved
+  (Mutant proofs, Mutant 103).
 
 The top's control survivors of the draw at `16b7cbc`, 96 and 97, both change
 only the next value of `entry_data`, and both are proved equivalent to the
