@@ -164,8 +164,8 @@ module consumer_miter (
   end
 
   // DECISION MEMORIES
-  // Both copies read the same words, which holds while the macro inputs
-  // agree. The inputs are checked below.
+  // Both copies read the same words, which holds because the memories power
+  // up alike and their inputs agree from power-up on, as checked below.
   always_comb begin
     assume (`SAME(u_traceback.ram_rdata));
   end
@@ -205,13 +205,11 @@ module consumer_miter (
 
   // MACRO INPUTS
   always_comb begin
-    if (checking) begin
-      for (int b = 0; b < 4; b++) begin
-        assert (`SAME(u_traceback.ram_ce[b]) && `SAME(u_traceback.ram_we[b]));
-        assert (`SAME(u_traceback.ram_address[b]));
-        if (`TRACE.ram_ce[b] && `TRACE.ram_we[b]) begin
-          assert (`SAME(u_traceback.ram_wdata));
-        end
+    for (int b = 0; b < 4; b++) begin
+      assert (`SAME(u_traceback.ram_ce[b]) && `SAME(u_traceback.ram_we[b]));
+      assert (`SAME(u_traceback.ram_address[b]));
+      if (`TRACE.ram_ce[b] && `TRACE.ram_we[b]) begin
+        assert (`SAME(u_traceback.ram_wdata));
       end
     end
   end
@@ -311,8 +309,9 @@ module consumer_miter (
     top.u_reversal_buffer.dec_end}
 
   // POWER-UP
-  // The control registers of both copies power up alike. The data registers
-  // and the tile outputs are free until the comparison starts.
+  // The control registers of both copies power up alike, and so does the
+  // write path of the decision memories, which the reset stops before the
+  // free tile outputs reach it. The other data registers start free.
   logic power_up = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -323,6 +322,8 @@ module consumer_miter (
     if (power_up) begin
       assume (`CONTROL(u_first) == `CONTROL(u_second));
       assume (`TILE_VALID(u_first) == `TILE_VALID(u_second));
+      assume (`SAME(u_best_state.gather_decisions) && `SAME(u_best_state.delay_decisions));
+      assume (`SAME(u_best_state.out_decisions) && `SAME(u_traceback.ram_wdata));
     end
   end
 
