@@ -131,7 +131,7 @@ Open:
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
   cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). A
   second proof shows that the top reads those outputs only in such cycles
-  (two tops, k-induction, depth 28, `make mutant-proofs` at `96c5c6a`). The
+  (two tops, k-induction, depth 28, `make mutant-proofs` at `5ee4450`). The
   induction over cycles that joins the two proofs is argued, not proved
   (Mutant proofs, Mutant 103).
 
