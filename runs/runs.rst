@@ -314,3 +314,25 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 2,626
      - ``top-routing.rst``; SIGNOFF PASS (30 groups); skew 85.7 ps
+   * - release-1.0
+     - 5507cb1
+     - npml_tile
+     - fresh clone on an empty folder, ``make -k -j2 signoff``, then ``--release``
+     - +7.5 (sign-off)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 3,342
+     - ``release-1.0.rst``; SIGNOFF PASS (29 groups), release bars PASS (29); DEF equal to tile-route-8's
+   * - release-1.0
+     - 5507cb1
+     - ashfall_npml
+     - the same build, on that tile
+     - +20.4 (flat, SS)
+     - 0.0 (flat, SS)
+     - +0.8 (flat, FF)
+     - 0
+     - 0
+     - 2,626
+     - ``release-1.0.rst``; SIGNOFF PASS (31 groups), release bars PASS (31); DEF equal to top-route-9's

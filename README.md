@@ -16,17 +16,20 @@ the set SRAMs in the west strip and the decision SRAMs in the east strip. Run
 top-route-9 after its four ECO rounds and SLVT stage; the routed tile of run
 tile-route-6 is in `runs/img/npml_tile_route.png`.*
 
-Both levels are **signed off at commit `cdb4cba`**, with the RTL of the AXI
-fixes. The top (run top-route-9, rebuilt from synthesis on an empty build
-folder) passes 30 groups of its full sign-off run, DRC, LVS, slack, clocks
-and the outline goal among them, on the tile of run tile-route-8, whose full
-run passes 28 groups. Both runs wrote their figures to `runs/signoff.csv`.
-Flat timing of both finished levels meets setup, hold, the cross-tile loop
-and the 100 ps skew limit at SS, TT and FF, and the own checks pass on the
-same databases. With `--release` at `83a9c38`, both levels give SIGNOFF PASS
-on the same databases as well (top 31 groups, tile 29, records within their
-bars). Release 1.0 is not made, since those databases were built stage by
-stage and not by a fresh clone's `make signoff` (see Open).
+**Release 1.0 is commit `5507cb1`.** A fresh clone of it, built on an empty
+folder with `make -k -j2 signoff`, gives SIGNOFF PASS at both levels (the top
+31 groups, the tile 29) and passes every own check, and
+`signoff run signoff/LEVEL.toml --release` then gives SIGNOFF PASS at both
+levels (the top 31 groups, the tile 29, records within their bars).
+From the clone to the last verdict took 2 h 40 min on this machine. The
+release record, `runs/release-1.0.rst`, gives the verdicts, figures, wall
+times and the SHA-256 sums of the GDS, netlist and SPEF of both levels.
+
+The release build repeats the layouts signed off at `cdb4cba` as top-route-9
+(rebuilt from synthesis) on tile-route-8: the final DEFs and netlists of both
+levels are equal byte for byte, and so are the flat-timing and own-check
+figures. The figures in the table below come from those runs, whose records
+are in `runs/`.
 
 The RTL changed after the first sign-off of both levels (`d792231`, top-route-8
 on tile-route-7). Two bench runs showed faults of the AXI set window against
@@ -34,21 +37,21 @@ the interface's Resets and AXI4-Lite sections, and the register file now
 holds set-window transfers while the set engine has a write waiting
 (`fe4ce09`) and takes a transfer at its handshake only (`0a76681`). The
 tile's RTL is unchanged, and its rebuild gave its views byte for byte.
-Figures come from the runs and commits named in each row, whose records are
-in `runs/`. The flow and documents are those of the commit that carries this
-README.
+Figures come from the runs and commits named in each row. The flow and
+documents are those of the commit that carries this README.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
+| release | SIGNOFF PASS at both levels from a fresh clone, and under the release bars | PASS: `make -k -j2 signoff` and `--release` at both levels, own checks pass | release 1.0 at `5507cb1` (`runs/release-1.0.rst`) |
 | throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload`, top sign-off at `cdb4cba` |
 | bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of the top's sign-off at `cdb4cba`; `make check-cases` in CI |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 98.8% / 97.3% | coverage group of the sign-off runs of tile-route-8 and top-route-9 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 96 and 97 proved equivalent (`make mutant-proofs`); tile 19 of 20 in control, survivor 103 (see Open) | mutants group of the sign-off runs of top-route-9 (`cdb4cba`) and tile-route-8 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 96 and 97 proved equivalent (`make mutant-proofs`); tile 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of the sign-off runs of top-route-9 (`cdb4cba`) and tile-route-8 |
 | tile setup at SS, hold at FF | met at 800 MHz | +7.5 ps and +3.2 ps (sign-off) | tile-route-8, sign-off at `16b7cbc` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups pass, committed views equal the built ones, outline goal met; figures recorded in `runs/signoff.csv`, equal to tile-route-7's) | tile-route-8: full run at `16b7cbc`, 43 min at `-j 3`; tile-route-7 at `d792231` before |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +27.4 ps (SS), +175.6 (TT), +247.3 (FF); hold +13.3 ps (SS), +8.4 (TT), +5.0 (FF), on the tile views; clock-pin slew 45.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-9, full run at `cdb4cba` (29 min at `-j 12`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass (DRC, LVS, slack, clocks, goals among them); setup +27.4 ps (SS), +69.7 (TT), +85.6 (FF), to registers and outputs; hold +13.3 ps (SS), +8.4 (TT), +5.0 (FF), on the tile views; clock-pin slew 45.2 ps at TT; figures recorded in `runs/signoff.csv` | top-route-9, full run at `cdb4cba` (29 min at `-j 12`) |
 | cross-tile loop | meets setup at 800 MHz | flat timing: setup +46.6 ps (SS), +343.9 ps (TT), +503.1 ps (FF); hold +153.1 / +110.9 / +85.7 ps | flat timing of top-route-9 finished, at `cdb4cba` |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +20.4 ps (SS), +69.7 ps (TT), +85.6 ps (FF); hold +13.2 ps (SS), +8.4 ps (TT), +0.8 ps (FF) | flat timing of top-route-9 finished, at `cdb4cba` |
 | core-clock skew, all registers | at most 100 ps | 80.4 ps at SS, 79.7 ps at TT, 85.7 ps at FF (flat, with SPEF, 35,478 registers) | flat timing of top-route-9 finished, at `cdb4cba` |
@@ -68,8 +71,10 @@ README.
 
 ## What is closed and what is open
 
-Closed: the sign-off of both levels (SIGNOFF PASS at `cdb4cba`, top-route-9
-on tile-route-8, and before the AXI fixes at `d792231`), the two AXI set-window
+Closed: release 1.0 (`5507cb1`, a fresh clone's `make signoff` and the
+release bars, SIGNOFF PASS at both levels), the sign-off of both levels
+(SIGNOFF PASS at `cdb4cba`, top-route-9 on tile-route-8, and before the AXI
+fixes at `d792231`), the two AXI set-window
 faults, the proofs of the top's surviving mutants, the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table, the NumPy model and its cases, the RTL of both levels, the
 testbench with 90% coverage at both levels (in CI), the constraints of both
@@ -115,17 +120,8 @@ build passed sign-off on its first run.
 
 Open:
 
-* Release 1.0 is not made: the fresh-clone `make -k -j2 signoff` with the
-  `--release` runs on its result, and `runs/release-1.0.rst`, are still to
-  come. The release bars pass at `83a9c38` on the databases of tile-route-8
-  and top-route-9 (top 40 minutes at `-j 8`, tile 41 minutes at `-j 3`).
-  That rebuild, on an empty folder, gives the times: the tile 34.5 minutes
-  to its views and 43
-  minutes of sign-off at `-j 3`; the top 2.6 hours of stages from synthesis
-  to its views (route 31.5 minutes at 12 threads, four ECO rounds 1.8 hours,
-  of which 28 minutes went to the router run that stopped on DRT-1231), then
-  29 minutes of sign-off at `-j 12` and 16 minutes of flat timing. With the
-  tile's sign-off beside the top's build, the whole comes to about 4 hours.
+* IR drop is analysed with the TT power, and the SRAMs' power comes from
+  their single typical view at every corner.
 * Tile mutant 103 (stage 13's clock gate held open) survives the draw. It
   changes `pm_out` and `pm_obs` in a cycle without a step after reset (5
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
@@ -196,15 +192,18 @@ self-test and the four-state reset simulation, runs `signoff` with lock,
 design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. On a clean clone
-of commit `83a9c38` with an empty HOME it passed in 20.0 minutes, beside the
-release-bar runs of both levels (`e093094` in 22.1 minutes beside the top's
-ECO rounds, and `f074db5` in 16.6 minutes on an idle machine).
+of commit `5507cb1` with an empty HOME it passed in 28.3 minutes, run at the
+lowest priority beside the release build's ECO rounds (`4bd286d` in 21.1
+minutes in the same way, and `f074db5` in 16.6 minutes on an idle machine).
 At `16b7cbc` the mutant draw of the top leaves two control survivors, 96
 and 97, both in the logic of `entry_data` (see Open).
 
 `make -k -j2 signoff` rebuilds both levels to GDS with their views, runs the
 sign-off command on each (the tile's at `-j 3` beside the top's build, the
-top's at `-j 12` after it) and then the own checks (`own-checks`). Other
+top's at `-j 12` after it) and the own checks (`own-checks`, in a make of
+their own once both levels are finished). The release bars follow with
+`signoff run signoff/LEVEL.toml --release -j N --out build/signoff/release_LEVEL`
+at each level. Other
 targets: `make views-LEVEL` (GDS, LEF, Liberty by corner, netlist, SPEF and
 an SDC a mode under `build/LEVEL/views`; the small ones are committed in
 `views/`, see `views/README.rst`), `make view-compare` (view against flat
