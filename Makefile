@@ -2,12 +2,16 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
-BUILD ?= build
+# The die outline (flow/outline.tcl): square is release 1.0's, compact the
+# smaller one. Each is built under build/OUTLINE and judged under its own name.
+OUTLINE ?= square
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/$(OUTLINE)
 LEVELS := npml_tile ashfall_npml
 
-export THREADS
+export THREADS OUTLINE
 
-.PHONY: all cases check-cases check-model ci ci-flow signoff
+.PHONY: all cases check-cases check-model ci ci-flow ci-flow-compact signoff
 
 all: ci
 
@@ -22,24 +26,32 @@ check-model:
 	$(PYTHON) model/selftest.py
 
 # CONTINUOUS INTEGRATION
-# Three independent chains, run side by side with make -j3: the function checks
-# of each level and the flow of the tile through global placement.
+# Four independent chains, run side by side with make -j4: the function checks
+# of each level, and the flow of the tile through global placement with the
+# top's floorplan on it, for the default outline and for the compact one.
 CI_CORES ?= 4
 
 ci: check-cases check-model four-state
-	$(MAKE) -j3 ci-function-ashfall_npml ci-function-npml_tile ci-flow
+	$(MAKE) -j4 ci-function-ashfall_npml ci-function-npml_tile ci-flow ci-flow-compact
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$*
+	signoff run signoff/$*.toml -D outline=$(OUTLINE) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$*
 
 # The top's floorplan uses an abstract of the globally placed tile in CI.
 ci-flow:
 	$(MAKE) gpl-npml_tile synth-ashfall_npml
 	$(MAKE) $(BUILD)/npml_tile/reports/check_gpl.txt
 	$(MAKE) floorplan-ashfall_npml TILE_VIEWS=place TILE_PLACED=$(BUILD)/npml_tile/gpl.odb
-	signoff run signoff/npml_tile.toml --early $(BUILD)/npml_tile/gpl.odb
-	signoff run signoff/ashfall_npml.toml --early $(BUILD)/ashfall_npml/synth.v
+	signoff run signoff/npml_tile.toml -D outline=$(OUTLINE) --early $(BUILD)/npml_tile/gpl.odb
+	signoff run signoff/ashfall_npml.toml -D outline=$(OUTLINE) --early $(BUILD)/ashfall_npml/synth.v
 	$(MAKE) vt-npml_tile
+
+# The compact outline's flow, and its floorplan check seen to fail on a clock
+# pin moved behind the set SRAMs
+ci-flow-compact:
+	$(MAKE) OUTLINE=compact BUILD=$(BUILD_ROOT)/compact ci-flow
+	$(MAKE) OUTLINE=compact BUILD=$(BUILD_ROOT)/compact check-floorplan-broken TILE_VIEWS=place \
+	  TILE_PLACED=$(BUILD_ROOT)/compact/npml_tile/gpl.odb
 
 # FULL SIGN-OFF
 # Both levels to GDS with their views, the sign-off command at each level,
@@ -52,10 +64,10 @@ SIGNOFF_JOBS_ashfall_npml ?= 12
 signoff: signoff-npml_tile signoff-ashfall_npml own-checks
 
 signoff-npml_tile: views-npml_tile
-	signoff run signoff/npml_tile.toml -j $(SIGNOFF_JOBS_npml_tile)
+	signoff run signoff/npml_tile.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_npml_tile)
 
 signoff-ashfall_npml: views-npml_tile views-ashfall_npml signoff-npml_tile
-	signoff run signoff/ashfall_npml.toml -j $(SIGNOFF_JOBS_ashfall_npml)
+	signoff run signoff/ashfall_npml.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_ashfall_npml)
 
 # On an empty build folder make finds no rule for the flat-timing views and
 # the final checks' reports, which name the finished databases, so the checks

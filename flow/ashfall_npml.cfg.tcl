@@ -18,14 +18,7 @@ set sdc_func constraints/ashfall_npml.func.sdc
 set sdc_shift constraints/ashfall_npml.shift.sdc
 
 # FLOORPLAN
-# Array position of each trellis state, row 0 at the north, column 0 at the west
 set tile_master npml_tile
-set tile_array {
-  {9 6 5 7}
-  {10 4 14 13}
-  {8 11 1 15}
-  {2 0 3 12}
-}
 set tile_size_default 95.04     ;# until the tile's own LEF exists
 set tile_channel 12.0           ;# upper bound, rounded down to the row grid
 set tile_halo 1.08
@@ -45,7 +38,6 @@ set set_chains {
 set set_sram_master fakeram7_256x34
 set decision_sram_master fakeram7_256x32
 set sram_halo 2.16
-set sram_logic_gap 20.0         ;# SRAM pin edge to the array, for the set engine and hold buffers
 
 # Through bus: 257 wires on M7 at 75% use
 set bus_wires 257
@@ -53,20 +45,11 @@ set bus_layer M7
 set bus_layer_use 0.75
 
 # PINS
-# Edge and band of each port group. A band runs along the edge between two
-# fractions of the core span, from the south or the west.
+# Edge and band of each port group (pin_groups in flow/outline.tcl). A band
+# runs along the edge between two fractions of the core span, from the south
+# or the west.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
-set pin_groups {
-  axi     left   0.55 1.00 {s_axi_*}
-  core    left   0.40 0.60 {clk axi_clk rst_n axi_rst_n smp_*}
-  test    left   0.00 0.25 {scan_en scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
-  output  right  0.40 0.60 {dec_*}
-  bus_in  bottom corridor {} {thru_in_*}
-  bus_out top    corridor {} {thru_out_*}
-}
-# Scan chains 0 to 3 enter and leave at the height of tile rows 0 to 3.
-set scan_row_chains {0 1 2 3}
 # The top's own flops: chains 4 to 6 on the core clock, 7 on the AXI clock
 set scan_groups {clk {4 5 6} axi_clk {7}}
 set scan_sync_first {*reset_sync.first_stage*}
@@ -114,5 +97,54 @@ set hold_margin 10
 # The top finishes from the SLVT stage on paths from the tiles (flow/top_vt.tcl).
 set finish_from vt
 
+# OUTLINE
+# Tile order of the outline built (flow/outline.tcl), and the top's own
+# settings of each outline: strips, SRAM stacks, pin bands and loop budget.
+source flow/outline.tcl
+switch -- $outline {
+  square {
+    # South and north strips one channel deep; SRAM stacks centred on the
+    # tiles they serve, their pin edges 20 um from the array for the set
+    # engine and hold buffers.
+    set strip_depth_min 0.0
+    set sram_place gap
+    set sram_logic_gap 20.0
+    set pin_groups {
+      axi     left   0.55 1.00 {s_axi_*}
+      core    left   0.40 0.60 {clk axi_clk rst_n axi_rst_n smp_*}
+      test    left   0.00 0.25 {scan_en scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+      output  right  0.40 0.60 {dec_*}
+      bus_in  bottom corridor {} {thru_in_*}
+      bus_out top    corridor {} {thru_out_*}
+    }
+    # Scan chains 0 to 3 enter and leave at the height of tile rows 0 to 3.
+    set scan_row_chains {0 1 2 3}
+  }
+  compact {
+    # South and north strips of 12.42 um, so that the die keeps eight rows of
+    # supply bumps. The SRAM stacks sit flush with the core's west and east
+    # edges, the set stack at the north end and the decision stack at the
+    # south end, and the pin bands lie clear of both.
+    set strip_depth_min 12.42
+    set sram_place edge
+    set sram_stack_west north
+    set sram_stack_east south
+    set pin_groups {
+      axi     left   0.30 0.66 {s_axi_*}
+      core    left   0.10 0.28 {clk axi_clk rst_n axi_rst_n smp_*}
+      test    left   0.00 0.09 {scan_en scan_in* scan_out*}
+      output  right  0.66 0.86 {dec_*}
+      bus_in  bottom corridor {} {thru_in_*}
+      bus_out top    corridor {} {thru_out_*}
+    }
+    # Every scan port sits in the test band: the tiles of a chain no longer
+    # share a row.
+    set scan_row_chains {}
+  }
+}
+
 # LOOP
+# Loop wire of the plan's budget, worst edge, ps at SS. scripts/tile_order.py
+# measures release 1.0's order at its pitches at 270.5 um pin span to pin
+# span, and the compact order at 270.9 um, so one figure serves both.
 set loop_wire_budget 250

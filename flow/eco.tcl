@@ -36,21 +36,12 @@ puts $status [format "ECO started at setup %.1f ps, hold %.1f ps" $setup_slack $
 
 # EDITS
 # Fill goes, and the cells that keep their master are locked around
-# legalization, so only new and resized cells move.
+# legalization, so only new and resized cells move (flow/eco_steps.tcl).
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [eco_prepare]
 # A level may name smaller margins for the ECO than for placement and routing.
 set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
 set eco_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-global_route -start_incremental
 if {$top_level} {
   source flow/top_clock.tcl
   source flow/top_eco_clock.tcl
@@ -58,56 +49,13 @@ if {$top_level} {
 }
 repair_timing -setup -setup_margin $eco_setup
 repair_timing -hold -hold_margin $eco_hold
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    lappend locked $inst
-  }
-}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets of new and resized cells lose their wires, so the router rebuilds them.
-# A net that repair split already lost its wire, and is counted all the same.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: rerouting [dict size $touched] nets"
-if {![dict size $touched]} {
-  puts $status "ECO made no change, routed database kept"
-  close $status
-  exit 0
-}
-global_route -end_incremental -guide_file $build/$eco_name.guide
 
 # REROUTE
-if {[eco_detailed_route $eco_name $status]} {
-  puts $status "ECO routed clean"
+# Nets of new and resized cells lose their wires, so the router rebuilds them.
+set rerouted [eco_reroute $eco_name $masters_before $status]
+if {$rerouted == 0} {
+  puts $status "ECO made no change, routed database kept"
+} elseif {$rerouted > 0} {
+  puts $status "ECO routed clean, $rerouted nets"
 }
 close $status

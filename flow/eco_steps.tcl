@@ -1,7 +1,6 @@
 # ECO STEPS
-# Preparation and routing tail of an ECO round on a routed database. The
-# first three rounds (flow/eco.tcl, flow/top_eco3.tcl) carry their own
-# preparation and share the router runs.
+# Preparation and routing tail of every ECO round on a routed database
+# (flow/eco.tcl, flow/top_eco3.tcl, flow/top_eco4.tcl).
 
 # Fill goes, and the masters of the remaining cells are kept, so the round
 # can tell new and resized cells from the rest.

@@ -1,6 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= build
-export FLOW_HOME
+# OUTLINE
+# The die outline (flow/outline.tcl) is built under a folder of its own.
+OUTLINE ?= square
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/$(OUTLINE)
+export FLOW_HOME OUTLINE
 
 # THREADS
 # Each level runs at its own fixed thread count, since a run repeats exactly
@@ -30,12 +34,13 @@ LIB_NAMES = $(foreach group,$(LIB_GROUPS),$(foreach vt,LVT RVT SLVT,$(foreach co
   $(subst %,$(vt)_$(corner)_nldm,$(group)))))
 
 # CONTENT STAMPS
-# A stamp holds the sha256 sums of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on new content and never on a new date alone.
+# A stamp holds the sha256 sums of a stage's inputs, the outline's settings
+# among them, and is rewritten only when they change, so a stage reruns on new
+# content and never on a new date alone.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "THREADS $(call level_threads,$(call stage_level,$@)) $(STAMP_EXTRA)" >> $@.new
+	@sha256sum $(filter-out FORCE,$^) flow/outline.tcl > $@.new
+	@echo "THREADS $(call level_threads,$(call stage_level,$@)) OUTLINE $(OUTLINE) $(STAMP_EXTRA)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

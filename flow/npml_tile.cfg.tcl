@@ -16,14 +16,6 @@ set route_layer_min M2
 set route_layer_max M5
 set clock_layer_min M4
 
-# Array position of each trellis state, row 0 at the north, column 0 at the west
-set tile_array {
-  {9 6 5 7}
-  {10 4 14 13}
-  {8 11 1 15}
-  {2 0 3 12}
-}
-
 # PLACEMENT
 set place_density 0.68
 set place_pad 1
@@ -37,3 +29,7 @@ set cts_macro_clock_pins {}
 # ROUTING
 set setup_margin 10
 set hold_margin 10
+
+# OUTLINE
+# Tile size and array order of the outline built (flow/outline.tcl)
+source flow/outline.tcl

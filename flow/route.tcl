@@ -33,6 +33,10 @@ if {$top_level} {
   report_clock_balance $tile_pins $tile_offset $clk_pins $axi_pins
   set loop_report $reports/loop_wires_route.txt
   source flow/top_loop.tcl
+  # The globally routed top and its estimated parasitics, for flat timing
+  # before detailed routing.
+  write_db $build/route_global.odb
+  estimate_parasitics -global_routing -spef_file $build/route_global.spef
 }
 
 # DETAILED ROUTE

@@ -6,8 +6,9 @@ read_sdc $sdc_func
 set_dont_use $dont_use
 
 # OUTLINE
-# Near-square core at the starting utilization of the synthesized cells. The
-# side is a whole number of 1.08 um steps (4 rows, 20 sites).
+# The core is a whole number of 1.08 um steps (4 rows, 20 sites) a side: the
+# outline's own size where flow/outline.tcl gives one, else a near-square core
+# at the starting utilization of the synthesized cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,8 +17,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set step 1.08
-set core_width [expr {$step * ceil(sqrt($cell_area / $core_utilization * $core_aspect) / $step)}]
-set core_height [expr {$step * ceil($cell_area / $core_utilization / $core_width / $step)}]
+if {[llength $tile_core_size]} {
+  lassign $tile_core_size core_width core_height
+  foreach side [list $core_width $core_height] {
+    if {abs($side / $step - round($side / $step)) > 1e-6} {
+      error "core side $side um is not a whole number of $step um steps"
+    }
+  }
+} else {
+  set core_width [expr {$step * ceil(sqrt($cell_area / $core_utilization * $core_aspect) / $step)}]
+  set core_height [expr {$step * ceil($cell_area / $core_utilization / $core_width / $step)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

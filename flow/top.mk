@@ -86,10 +86,10 @@ $(TOP_DIR)/reports/loop_wires.txt: $(TOP_DIR)/place.odb flow/top_loop.tcl
 check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CHECK_DB=$(2) $(OPENROAD) scripts/check_floorplan.tcl > $(3) 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|NOTE)|failed$$' $(3); exit $$status
 
-$(TOP_DIR)/reports/check_%.txt: $(TOP_DIR)/%.odb scripts/check_floorplan.tcl flow/$(TOP).cfg.tcl
+$(TOP_DIR)/reports/check_%.txt: $(TOP_DIR)/%.odb scripts/check_floorplan.tcl flow/$(TOP).cfg.tcl flow/outline.tcl
 	@$(call check_floorplan,$(TOP),$<,$@)
 
-$(BUILD)/npml_tile/reports/check_%.txt: $(BUILD)/npml_tile/%.odb scripts/check_floorplan.tcl flow/npml_tile.cfg.tcl
+$(BUILD)/npml_tile/reports/check_%.txt: $(BUILD)/npml_tile/%.odb scripts/check_floorplan.tcl flow/npml_tile.cfg.tcl flow/outline.tcl
 	@mkdir -p $(@D)
 	@$(call check_floorplan,npml_tile,$<,$@)
 
@@ -116,6 +116,26 @@ check-final-broken: $(TOP_DIR)/final.odb scripts/check_floorplan.tcl
 	@grep -q "FAIL  scan chain 5:" $(TOP_DIR)/broken/check.txt && ! grep -q "FAIL  scan chain [0-46-7]:" $(TOP_DIR)/broken/check.txt
 	@echo "check-final-broken: the check fails on the cut chain alone, as it must"
 
+# The floorplan check on a copy of the compact floorplan whose clk pin is moved
+# onto the west edge beside the set SRAMs must fail on the pin bands alone.
+# Release 1.0's stacks stand 24 um from the edge, which leaves room there, so
+# this case is the compact outline's.
+check-floorplan-broken: $(TOP_DIR)/floorplan.odb scripts/check_floorplan.tcl
+	@test "$(OUTLINE)" = compact || (echo "check-floorplan-broken: a case of the compact outline (OUTLINE=compact)"; exit 1)
+	@mkdir -p $(TOP_DIR)/broken
+	@printf '%s\n' 'source flow/common.tcl' 'read_db $(abspath $(TOP_DIR))/floorplan.odb' \
+	  'set sram [[ord::get_db_block] findInst u_set_engine.u_lo_ram.u_macro]' \
+	  'set y [ord::dbu_to_microns [expr {([[$$sram getBBox] yMin] + [[$$sram getBBox] yMax]) / 2}]]' \
+	  'place_pin -pin_name clk -layer M4 -location [list 0 $$y] -pin_size {0.2 0.024} -force_to_die_boundary' \
+	  'write_db $(abspath $(TOP_DIR))/broken/floorplan.odb' > $(TOP_DIR)/broken/move_clk.tcl
+	@LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) THREADS=1 $(OPENROAD) $(TOP_DIR)/broken/move_clk.tcl > $(TOP_DIR)/broken/move_clk.log 2>&1 \
+	  || (tail -n 20 $(TOP_DIR)/broken/move_clk.log; exit 1)
+	@if ( $(call check_floorplan,$(TOP),$(TOP_DIR)/broken/floorplan.odb,$(TOP_DIR)/broken/check_floorplan.txt) ) > /dev/null; then \
+	  echo "check-floorplan-broken: the check passed a clock pin behind the set SRAMs"; exit 1; fi
+	@grep "^FAIL" $(TOP_DIR)/broken/check_floorplan.txt
+	@test "$$(grep -c '^FAIL' $(TOP_DIR)/broken/check_floorplan.txt)" = 1 && grep -q "^FAIL  pin bands clear of SRAM stacks: .* clk " $(TOP_DIR)/broken/check_floorplan.txt
+	@echo "check-floorplan-broken: the check fails on the clock pin beside the stack alone, as it must"
+
 # LAYOUT PICTURE
 $(TOP_DIR)/reports/floorplan.png: $(TOP_DIR)/pdn.odb
 	@printf '%s\n' 'read_db $(abspath $<)' 'write_def $(abspath $(TOP_DIR))/pdn.def' > $(TOP_DIR)/def.tcl
@@ -134,13 +154,14 @@ $(TOP_DIR)/reports/floorplan.png: $(TOP_DIR)/pdn.odb
 
 image-$(TOP): $(TOP_DIR)/reports/floorplan.png ;
 
-.PHONY: floorplan-$(TOP) pdn-$(TOP) place-$(TOP) image-$(TOP) abstract-dev-$(TOP) check-floorplan-npml_tile check-final-broken
+.PHONY: floorplan-$(TOP) pdn-$(TOP) place-$(TOP) image-$(TOP) abstract-dev-$(TOP) check-floorplan-npml_tile check-final-broken \
+  check-floorplan-broken
 
 # SUPPLY BUMPS
 # The sign-off command's feed points, from the bump rule of the specification
 # applied to the top's M9 straps. The output is committed.
 feed-points: $(TOP_DIR)/pdn.odb scripts/feed_points.tcl
-	FEED_DB=$(TOP_DIR)/pdn.odb FEED_OUT=signoff/$(TOP).power.toml $(OPENROAD) scripts/feed_points.tcl
+	FEED_DB=$(TOP_DIR)/pdn.odb FEED_OUT=signoff/$(TOP).$(OUTLINE).power.toml $(OPENROAD) scripts/feed_points.tcl
 
 .PHONY: feed-points
 

@@ -7,7 +7,7 @@ source flow/eco_steps.tcl
 #   branch nets of the register tree (up to 199.8 ps, already so on route);
 # * registers on port paths more than 62.5 ps (5% of the period) from their
 #   mean, at every corner (thru_out_valid, 65.4 ps at SS).
-# The routing steps are those of flow/eco.tcl.
+# Preparation and routing are those of flow/eco_steps.tcl.
 set ::clock_tree_built 1
 load_design $build/eco2.odb
 foreach corner $corners {
@@ -23,16 +23,7 @@ set status [open $reports/eco3_status.txt w]
 write_db $build/eco3.odb
 
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+set masters_before [eco_prepare]
 
 # CLOCK-PIN SLEW
 # This session times SS and FF, and a pin whose slew at SS is over 80 ps is
@@ -152,46 +143,11 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 # ROUTING
 # Only new and resized cells move, and their nets are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    lappend locked $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco3: rerouting [dict size $touched] nets"
-if {![dict size $touched]} {
+set rerouted [eco_reroute eco3 $masters_before $status]
+if {$rerouted == 0} {
   puts $status "no change, second round's database kept"
-  close $status
-  exit 0
-}
-global_route -end_incremental -guide_file $build/eco3.guide
-if {[eco_detailed_route eco3 $status]} {
-  puts $status "routed clean"
+} elseif {$rerouted > 0} {
+  puts $status "routed clean, $rerouted nets"
 } else {
   puts $status "second round's database kept"
 }

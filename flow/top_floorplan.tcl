@@ -71,9 +71,10 @@ lassign $pdn_m7 strap_width strap_spacing
 set corridor_width [snap_up [expr {$bus_span + 2 * ($strap_width + $strap_spacing)}] $bus_pitch]
 
 # STRIPS
-# South and north strips are one channel deep. A scan flop per bus wire at the
-# strip density must fit under the corridor.
-set strip_depth $channel
+# South and north strips are one channel deep, or the outline's own depth
+# where that is more. A scan flop per bus wire at the strip density must fit
+# under the corridor.
+set strip_depth [expr {max($channel, $strip_depth_min)}]
 set flop_area [expr {[um [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]] * $row_height}]
 set stage_area [expr {$bus_wires * $flop_area / $strip_density}]
 if {$stage_area > $corridor_width * $strip_depth} {
@@ -115,8 +116,10 @@ set array_mid [expr {$array_y + $array_height / 2}]
 # SRAMS
 # Each SRAM is centred on the mean height of the tiles it serves. SRAMs that
 # want the same place are stacked in name order from the north.
-proc stack_srams {insts centres x orient} {
-  global sram_halo row_height
+# With sram_place edge, a stack sits at the north or south end of the core
+# (sram_stack_west, sram_stack_east) instead.
+proc stack_srams {insts centres x orient {end centre}} {
+  global sram_halo row_height core_y0 core_y1
   set height [expr {[um [[[lindex $insts 0] getMaster] getHeight]] + 2 * $sram_halo}]
   set total [expr {$height * [llength $insts]}]
   set mean 0.0
@@ -124,6 +127,14 @@ proc stack_srams {insts centres x orient} {
     set mean [expr {$mean + $centre / [llength $centres]}]
   }
   set top [expr {$mean + $total / 2}]
+  # One row inside the core at either end, with room for the track shift.
+  if {$end eq "north"} {
+    set top [expr {$core_y1 + $sram_halo - $row_height}]
+  } elseif {$end eq "south"} {
+    set top [expr {$core_y0 + $total - $sram_halo + 2 * $row_height}]
+  } elseif {$end ne "centre"} {
+    error "unknown stack end $end"
+  }
   set placed {}
   foreach inst $insts {
     set y [snap_down [expr {$top - $height + $sram_halo}] $row_height]
@@ -192,9 +203,16 @@ dict for {chain states} $set_chains {
   set last [lindex [dict get $tile_at [lindex $states end]] 1]
   lappend set_centres [expr {($first + $last) / 2 + $tile_height / 2}]
 }
+set core_y0 $core_margin
+set core_y1 [expr {$die_height - $core_margin}]
 set set_width [um [[[lindex $set_srams 0] getMaster] getWidth]]
-set set_x [snap_down [expr {$array_x - $sram_logic_gap - $set_width}] $site_width]
-set sram_report [stack_srams $set_srams $set_centres $set_x MY]
+if {$sram_place eq "edge"} {
+  set set_x [snap_up $core_margin $site_width]
+  set sram_report [stack_srams $set_srams $set_centres $set_x MY $sram_stack_west]
+} else {
+  set set_x [snap_down [expr {$array_x - $sram_logic_gap - $set_width}] $site_width]
+  set sram_report [stack_srams $set_srams $set_centres $set_x MY]
+}
 
 # Decision SRAMs sit in the east strip, pin edge facing the array, centred
 # on the array because the decision vector gathers from all 16 tiles.
@@ -211,9 +229,15 @@ foreach name [lsort -dictionary $decision_names] {
 if {[llength $decision_srams] != 4} {
   error "expected 4 $decision_sram_master, found [llength $decision_srams]"
 }
-set decision_x [snap_down [expr {$array_x1 + $sram_logic_gap}] $site_width]
 set centres [lrepeat 4 $array_mid]
-lappend sram_report {*}[stack_srams $decision_srams $centres $decision_x R0]
+if {$sram_place eq "edge"} {
+  set decision_width [um [[[lindex $decision_srams 0] getMaster] getWidth]]
+  set decision_x [snap_down [expr {$die_width - $core_margin - $decision_width}] $site_width]
+  lappend sram_report {*}[stack_srams $decision_srams $centres $decision_x R0 $sram_stack_east]
+} else {
+  set decision_x [snap_down [expr {$array_x1 + $sram_logic_gap}] $site_width]
+  lappend sram_report {*}[stack_srams $decision_srams $centres $decision_x R0]
+}
 
 # The sign-off deck wants 40 nm between M4 ends on one track, and the router
 # keeps only the technology LEF's 24 nm. An M4 blockage 16 nm wide along both
@@ -324,6 +348,14 @@ puts $handle [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height [e
 foreach entry $sram_report {
   puts $handle [format "sram %s %s at (%.3f, %.3f)" {*}$entry]
 }
+# Room between each stack's pin edge and the array, and the rows left beside
+# a macro once both halos are cut
+set set_pin_edge [expr {$set_x + $set_width}]
+set decision_pin_edge $decision_x
+puts $handle [format "west: SRAM pin edge to array %.3f um, rows between halo and array %.3f um" \
+  [expr {$array_x - $set_pin_edge}] [expr {$array_x - $tile_halo - $set_pin_edge - $sram_halo}]]
+puts $handle [format "east: SRAM pin edge to array %.3f um, rows between halo and array %.3f um" \
+  [expr {$decision_pin_edge - $array_x1}] [expr {$decision_pin_edge - $sram_halo - $array_x1 - $tile_halo}]]
 close $handle
 puts [read [open $reports/floorplan_sizes.txt]]
 

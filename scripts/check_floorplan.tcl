@@ -1,8 +1,29 @@
 # Usage: LEVEL=ashfall_npml CHECK_DB=build/ashfall_npml/place.odb [CHECK_SCAN=1] openroad -exit -no_init scripts/check_floorplan.tcl
 
 # TARGETS
-set target_tile_array {{9 6 5 7} {10 4 14 13} {8 11 1 15} {2 0 3 12}}
+# The tile order of each outline, as the plan gives it (OUTLINE, as the flow's)
+set target_outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "square"}]
+set target_tile_arrays {
+  square  {{9 6 5 7} {10 4 14 13} {8 11 1 15} {2 0 3 12}}
+  compact {{9 10 2 8} {6 1 4 0} {5 14 11 12} {7 13 15 3}}
+}
+if {![dict exists $target_tile_arrays $target_outline]} {
+  error "no targets for outline $target_outline"
+}
+set target_tile_array [dict get $target_tile_arrays $target_outline]
+# Set chains and tile scan chains as the RTL connects them: scan chain k
+# passes the tiles of row k of release 1.0's order, west to east.
 set target_chains {lo {9 6 4 10 8 11 0 2} hi {5 7 13 14 1 15 12 3}}
+set target_scan_tiles {{9 6 5 7} {10 4 14 13} {8 11 1 15} {2 0 3 12}}
+# A set chain hop in release 1.0's order is one pitch; in the compact order
+# the longest hop, tile origin to tile origin, is 244 um (two row pitches and
+# one column pitch).
+set target_set_hop_max {square 0.0 compact 250.0}
+# Ports whose pins keep room for their registers between the die edge and the
+# array: a pin beside an SRAM stack (its halo included) must leave at least
+# this much between the edge and the halo.
+set target_band_ports {clk axi_clk rst_n axi_rst_n smp_* dec_*}
+set target_band_room 10.0
 set target_utilization 0.58
 set target_channel_max 12.0
 set target_aspect 1.25
@@ -336,10 +357,13 @@ if {$level eq "npml_tile"} {
       set dy [um [expr {abs([$a yMin] - [$b yMin])}]]
       set one_column [expr {abs($dx - $pitch_x) <= 0.01 && $dy <= 0.01}]
       set one_row [expr {abs($dy - $pitch_y) <= 0.01 && $dx <= 0.01}]
-      if {!$one_column && !$one_row} { lappend long_hops "$from-$to [format %.2f [expr {$dx + $dy}]]" }
+      set hop_max [dict get $target_set_hop_max $target_outline]
+      if {!$one_column && !$one_row && $dx + $dy > $hop_max + 0.01} { lappend long_hops "$from-$to [format %.2f [expr {$dx + $dy}]]" }
+      set worst_hop [expr {max([expr {[info exists worst_hop] ? $worst_hop : 0.0}], $dx + $dy)}]
     }
   }
-  check "set chain hops" [expr {![llength $long_hops]}] [format "pitch %.3f x %.3f um, %d other hops %s" $pitch_x $pitch_y [llength $long_hops] [lrange $long_hops 0 3]]
+  check "set chain hops" [expr {![llength $long_hops]}] [format "pitch %.3f x %.3f um, longest hop %.2f um, %d over %.1f um %s" \
+    $pitch_x $pitch_y $worst_hop [llength $long_hops] [dict get $target_set_hop_max $target_outline] [lrange $long_hops 0 3]]
 
   # SRAMS
   # The pin edge of each SRAM faces the array, and a keep-out surrounds it.
@@ -416,6 +440,43 @@ if {$level eq "npml_tile"} {
   }
   check "pin sides" [expr {![llength $wrong]}] "by edge $sides, [llength $wrong] wrong [lrange $wrong 0 4]"
 
+  # PIN BANDS AND SRAM STACKS
+  # A pin of the input registers, the clock feeder or the outputs that lies
+  # beside an SRAM's halo on its edge needs room between the edge and the halo.
+  set die_x0 [$die xMin]
+  set die_x1 [$die xMax]
+  set sram_halo_dbu [ord::microns_to_dbu $sram_halo]
+  set blocked {}
+  set band_pins 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted 0
+    foreach pattern $target_band_ports {
+      if {[string match $pattern $name]} { set wanted 1 }
+    }
+    if {!$wanted} continue
+    incr band_pins
+    set side [port_side $bterm]
+    set pin [$bterm getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni [list $set_sram_master $decision_sram_master]} continue
+      set box [$inst getBBox]
+      if {$pin_y < [$box yMin] - $sram_halo_dbu || $pin_y > [$box yMax] + $sram_halo_dbu} continue
+      if {$side eq "west"} {
+        set room [um [expr {[$box xMin] - $sram_halo_dbu - $die_x0}]]
+      } elseif {$side eq "east"} {
+        set room [um [expr {$die_x1 - [$box xMax] - $sram_halo_dbu}]]
+      } else {
+        continue
+      }
+      if {$room < $target_band_room} { lappend blocked "$name [format %.2f $room]" }
+    }
+  }
+  check "pin bands clear of SRAM stacks" [expr {$band_pins > 0 && ![llength $blocked]}] \
+    [format "%d pins of %s, %d beside a stack with under %.1f um to its halo %s" $band_pins $target_band_ports \
+    [llength $blocked] $target_band_room [lrange $blocked 0 3]]
+
   # CORRIDOR
   set corridor_x0 [odb::dbDoubleProperty_find $block corridor_x0]
   if {$corridor_x0 eq "NULL"} {
@@ -445,14 +506,14 @@ if {$level eq "npml_tile"} {
   }
 
   # SCAN
-  # Chains 0 to 3 pass the tiles of rows 0 to 3 west to east, both chains of
-  # each tile in turn.
+  # Chains 0 to 3 pass the tiles of target_scan_tiles, both chains of each
+  # tile in turn.
   if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)} {
     foreach chain {0 1 2 3 4 5 6 7} {
       lassign [trace_chain "scan_in\[$chain\]"] end visited
       set want {}
       if {$chain < 4} {
-        foreach state [lindex $target_tile_array $chain] { lappend want u_tile_$state u_tile_$state }
+        foreach state [lindex $target_scan_tiles $chain] { lappend want u_tile_$state u_tile_$state }
       }
       check "scan chain $chain" [expr {$end eq "scan_out\[$chain\]" && $visited eq $want}] "ends at $end through [llength $visited] tile chains"
     }

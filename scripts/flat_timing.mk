@@ -52,6 +52,13 @@ $(FLAT_DIR)/views/%.spef: $$(call flat_database,$$*)
 	$(FLAT_OPENROAD) $(@:.spef=.spef.tcl) > $(@:.spef=.spef.log) 2>&1 || (tail -n 20 $(@:.spef=.spef.log); rm -f $@; exit 1); \
 	echo "extraction $* $$(( $$(date +%s) - start )) s" >> $(@D)/runtime.txt
 
+# The globally routed top (FLAT_TOP_STAGE = route_global) has no wires to
+# extract: its parasitics are the route stage's own estimate on global routes,
+# written beside its database.
+$(FLAT_DIR)/views/ashfall_npml.route_global.spef: $(BUILD)/ashfall_npml/route_global.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 # RUN
 # A run is named by its design and stages. One without SPEF is marked as such
 # and never counts as sign-off.

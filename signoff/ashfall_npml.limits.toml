@@ -61,9 +61,9 @@ output_ns = [0.0, 1.0]
 figure = "bench_bits_per_cycle"
 min = 2.0
 
-# Outline at RTL freeze: sixteen 73.44 x 72.36 um tiles at 58% starting
-# utilization, channels under 12 um, the edge strips and width to height 1.25
-# give a 438.75 x 351.0 um die (154,001 um2).
+# Compact outline: sixteen 79.92 x 65.88 um tiles at 58% starting
+# utilization, channels under 12 um, strips for the SRAMs and width to
+# height 1.25 give a 406.35 x 325.08 um die (132,096 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 154100
+max = 132100

@@ -1,18 +1,22 @@
-include = ["signoff/ashfall_npml.limits.toml", "signoff/ashfall_npml.power.toml"]
+include = ["signoff/ashfall_npml.limits.toml", "signoff/ashfall_npml.$outline.power.toml"]
+name = "ashfall_npml-$outline"
 design = "designs/ashfall_npml.json"
 patience = 8
 related_clocks = [["clk", "axi_clk"]]
 
-# The build folder; another one is named with -D build=FOLDER. Power is
+# The outline (flow/outline.tcl) names the configuration, LEVEL-OUTLINE,
+# and its build folder, build/OUTLINE: -D outline=compact judges the compact
+# outline. Another build folder is named with -D build=FOLDER. Power is
 # judged at TT; -D power_corner=SS or FF gives the other corners.
 [vars]
+outline = "square"
 build = "build"
 power_corner = "TT"
 
 [files]
-synth = "$build/ashfall_npml/synth.v"
-odb = "$build/ashfall_npml/final.odb"
-gds = "$build/ashfall_npml/final.gds"
+synth = "$build/$outline/ashfall_npml/synth.v"
+odb = "$build/$outline/ashfall_npml/final.odb"
+gds = "$build/$outline/ashfall_npml/final.gds"
 
 [power]
 corner = "$power_corner"
@@ -27,9 +31,9 @@ sdc = ["constraints/ashfall_npml.shift.sdc"]
 
 [[macro]]
 name = "npml_tile"
-lef = "$build/npml_tile/abstract/npml_tile.lef"
-gds = "$build/npml_tile/final.gds"
-lib = { slow = "$build/npml_tile/abstract/npml_tile_SS.lib", fast = "$build/npml_tile/abstract/npml_tile_FF.lib", typical = "$build/npml_tile/abstract/npml_tile_TT.lib" }
+lef = "$build/$outline/npml_tile/abstract/npml_tile.lef"
+gds = "$build/$outline/npml_tile/final.gds"
+lib = { slow = "$build/$outline/npml_tile/abstract/npml_tile_SS.lib", fast = "$build/$outline/npml_tile/abstract/npml_tile_FF.lib", typical = "$build/$outline/npml_tile/abstract/npml_tile_TT.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"
@@ -40,19 +44,19 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # HAND-OFF VIEWS
-# The committed views (make views-ashfall_npml, copied to views/ashfall_npml/)
-# are those of the build just judged.
+# The committed views (make views-ashfall_npml, copied to
+# views/OUTLINE/ashfall_npml/) are those of the build just judged.
 [[rebuilt]]
-committed = "views/ashfall_npml/ashfall_npml.lef"
-built = "$build/ashfall_npml/views/ashfall_npml.lef"
+committed = "views/$outline/ashfall_npml/ashfall_npml.lef"
+built = "$build/$outline/ashfall_npml/views/ashfall_npml.lef"
 
 [[rebuilt]]
-committed = "views/ashfall_npml/ashfall_npml_*.lib"
-built = "$build/ashfall_npml/views/ashfall_npml_*.lib"
+committed = "views/$outline/ashfall_npml/ashfall_npml_*.lib"
+built = "$build/$outline/ashfall_npml/views/ashfall_npml_*.lib"
 
 [[rebuilt]]
-committed = "views/ashfall_npml/ashfall_npml.*.sdc"
-built = "$build/ashfall_npml/views/ashfall_npml.*.sdc"
+committed = "views/$outline/ashfall_npml/ashfall_npml.*.sdc"
+built = "$build/$outline/ashfall_npml/views/ashfall_npml.*.sdc"
 
 # AXI4-LITE PORTS
 # As the interface specifies: the responses are OKAY (00) or SLVERR (10), the

@@ -1,17 +1,21 @@
 include = "signoff/npml_tile.limits.toml"
+name = "npml_tile-$outline"
 design = "designs/npml_tile.json"
 patience = 4
 
-# The build folder; another one is named with -D build=FOLDER. Power is
+# The outline (flow/outline.tcl) names the configuration, LEVEL-OUTLINE,
+# and its build folder, build/OUTLINE: -D outline=compact judges the compact
+# outline. Another build folder is named with -D build=FOLDER. Power is
 # judged at TT; -D power_corner=SS or FF gives the other corners.
 [vars]
+outline = "square"
 build = "build"
 power_corner = "TT"
 
 [files]
-synth = "$build/npml_tile/synth.v"
-odb = "$build/npml_tile/final.odb"
-gds = "$build/npml_tile/final.gds"
+synth = "$build/$outline/npml_tile/synth.v"
+odb = "$build/$outline/npml_tile/final.odb"
+gds = "$build/$outline/npml_tile/final.gds"
 
 [power]
 corner = "$power_corner"
@@ -72,16 +76,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
 # HAND-OFF VIEWS
-# The committed views (make views-npml_tile, copied to views/npml_tile/) are
-# those of the build just judged.
+# The committed views (make views-npml_tile, copied to views/OUTLINE/npml_tile/)
+# are those of the build just judged.
 [[rebuilt]]
-committed = "views/npml_tile/npml_tile.lef"
-built = "$build/npml_tile/views/npml_tile.lef"
+committed = "views/$outline/npml_tile/npml_tile.lef"
+built = "$build/$outline/npml_tile/views/npml_tile.lef"
 
 [[rebuilt]]
-committed = "views/npml_tile/npml_tile_*.lib"
-built = "$build/npml_tile/views/npml_tile_*.lib"
+committed = "views/$outline/npml_tile/npml_tile_*.lib"
+built = "$build/$outline/npml_tile/views/npml_tile_*.lib"
 
 [[rebuilt]]
-committed = "views/npml_tile/npml_tile.*.sdc"
-built = "$build/npml_tile/views/npml_tile.*.sdc"
+committed = "views/$outline/npml_tile/npml_tile.*.sdc"
+built = "$build/$outline/npml_tile/views/npml_tile.*.sdc"
