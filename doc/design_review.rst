@@ -7,7 +7,8 @@ requirements and the plan, and worked concrete cases through the plan by hand
 and with small calculations on the kit's Liberty, LEF and RC figures. No flow
 was run for them. A second reading of the plan later added cases S1 to S5, and
 the first runs of the reference model found M1, which changed the adaptation
-rule. That change had another reading of the same kind, which added V1 to V7.
+rule. That change had another reading of the same kind, which added V1 to V7,
+and so did the compact outline of release 1.1, which added C1 to C4.
 The table keeps each fault with its failing case, the fix now in
 ``doc/plan.rst`` and ``doc/interface.rst``, and the bench run or flow run that
 covers it. The status of each covering test is in the README.
@@ -252,3 +253,44 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - None needed in the design: the tiles leave reset before that step
        arrives.
      - bench ``core_reset`` (reset_a starts in cycle 0)
+   * - C1
+     - Supply bumps of the compact die: a die 317.52 um tall keeps seven rows
+       of VDD bumps at 8 + 43.2k um, so each rail falls from 80 to 63 bumps,
+       about 2.05% of drop at TT against the top's 2%.
+     - S
+     - North and south strips of at least 12.42 um give a 318.60 um die with
+       eight VDD rows (80 bumps). VSS, staggered by half a pitch, still has
+       seven rows of nine (63 bumps) on that die, which the plan now states.
+       IR is analysed on the compact die's own bumps.
+     - sign-off IR of the compact top at TT, and the IR group at FF power
+   * - C2
+     - Room in the side strips: with the 2.16 um row cut around each SRAM, a
+       stack in the middle of an 18 um strip leaves about 4 um of rows on each
+       side, and the pin bands of ``clk``, ``rst_n``, ``smp_*`` and ``dec_*``
+       lie behind the stacks at mid-height.
+     - S
+     - Stacks flush with the core's edges, the set stack at the north end and
+       the decision stack at the south end; pin bands moved clear of both.
+     - global route of the compact top with no overflow in the strips; the
+       floorplan check of the pin bands against the SRAM halos
+       (``check-floorplan-broken`` sees it fail)
+   * - C3
+     - Tile order: the plan asked for a worst path-metric edge of about 255 um,
+       but release 1.0's worst edge was already about 265 um, no order of the
+       compact pitches does better than about 270 um, and release 1.0's order
+       gives about 287 um there.
+     - M
+     - Order solved again by ``scripts/tile_order.py`` (273.0 um, against
+       270.5 um for release 1.0 measured alike), the loop budget's wire line
+       derived from it (252 ps), and the outline accepted only with at least
+       25 ps of flat loop slack at SS after global route.
+     - the order script's edge lengths; flat loop slack at SS after global
+       route, and at SS, TT and FF on the finished design
+   * - C4
+     - IR at FF power: scaling release 1.0's 1.42% by power gives about 1.75%,
+       but drop scales with current (P/V) and the percentage with that
+       corner's supply, which gives about 1.44% of 0.77 V.
+     - M
+     - The estimate dropped; IR at FF power reported as the analysis gives it,
+       against 0.77 V.
+     - the IR group at FF power on the compact top

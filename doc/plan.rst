@@ -584,27 +584,32 @@ Sizes
 
 The grid is release 1.0's: tile sides in 1.08 um steps with a 1.08 um margin,
 column pitch in 0.432 um steps, row pitch in 2.16 um steps, channels at most
-12 um and 2.16 um of core margin at the top. The sizes of plan A below are
-those of the floorplan stage (``reports/floorplan_sizes.txt``).
+12 um and 1.08 um of core margin at the top. The compact sizes are those of
+the floorplan stage (``reports/floorplan_sizes.txt``).
 
-=============================  ==============================  ==============================
-size                           release 1.0                     compact (plan A)
-=============================  ==============================  ==============================
-tile core                      71.28 x 70.20 um, 57.2%         78.84 x 62.64 um, 58.0%
-tile outline                   73.44 x 72.36 um (5,314 um2)    81.00 x 64.80 um (5,249 um2)
-column pitch, channel          85.104 um, 11.664 um            92.880 um, 11.880 um
-row pitch, channel             84.240 um, 11.880 um            75.600 um, 10.800 um
-array                          328.75 x 325.08 um              359.64 x 291.60 um
-south and north strips         11.88 um                        11.88 and 12.96 um
-west and east strips           53.9 um                         17.9 and 18.5 um
-die                            438.75 x 351.0 um (154,001 um2)  398.25 x 318.60 um (126,883 um2)
-=============================  ==============================  ==============================
+=========================  ==============================  ===============================
+size                       release 1.0                     compact
+=========================  ==============================  ===============================
+tile core                  71.28 x 70.20 um                79.92 x 62.64 um
+starting utilization       58.5%                           58.5%
+tile outline               73.44 x 72.36 um (5,314 um2)    82.08 x 64.80 um (5,319 um2)
+column pitch, channel      85.104 um, 11.664 um            93.744 um, 11.664 um
+row pitch, channel         84.240 um, 11.880 um            75.600 um, 10.800 um
+array                      328.75 x 325.08 um              363.31 x 291.60 um
+south and north strips     11.88 um                        11.88 and 12.96 um
+west and east strips       53.9 um                         16.2 and 16.6 um
+die                        438.75 x 351.0 um (154,001 um2)  398.25 x 318.60 um (126,883 um2)
+=========================  ==============================  ===============================
 
-* Tile: the 2,864 um2 of synthesized cells at 58% need 4,938 um2 of core.
-  A core of 73 x 58 steps (78.84 x 62.64 um) has width to height 1.26, close
-  to the die's 1.25, and holds them at 58.0%.
-* Pitches: 81.00 um and the widest channel under 12 um on the 0.432 um grid
-  give 92.88 um by column; 64.80 um and 10.80 um on the 2.16 um grid give
+* Tile: the starting utilization is that of the synthesized cells once the
+  floorplan has made their flops scan flops, as the floorplan check measures
+  it before placement (2,929 um2). A core of 73 x 58 steps (78.84 x 62.64 um),
+  which holds the synthesized cells alone at 58.0%, came out at 59.3% there,
+  outside 58% +-1. One step wider, 74 x 58 steps (79.92 x 62.64 um), gives
+  58.5%, as release 1.0's tile has, and an outline of 5,319 um2 within the
+  tile's goal of 5,320 um2.
+* Pitches: 82.08 um and the widest channel under 12 um on the 0.432 um grid
+  give 93.744 um by column; 64.80 um and 10.80 um on the 2.16 um grid give
   75.60 um by row.
 * South and north strips: the die is the array, the strips and the core
   margins, so a strip of one channel (10.80 um) would give a die of
@@ -613,9 +618,9 @@ die                            438.75 x 351.0 um (154,001 um2)  398.25 x 318.60 
   12.42 um give 318.60 um and eight rows. The array sits on the 2.16 um grid,
   so the strips come out at 11.88 um (south) and 12.96 um (north), and a
   through-bus stage (187 um2 at 50%) fits under the corridor's 300 um2.
-* Die: 1.25 x 318.60 = 398.25 um wide, 126,883 um2, 14% under the goal's
-  outline. The west and east strips are 18.2 um on average, and the array is
-  placed on the 0.432 um grid, which leaves 17.9 um west and 18.5 um east.
+* Die: 1.25 x 318.60 = 398.25 um wide, 126,883 um2, 4% under the goal and 18%
+  under release 1.0. The array is placed on the 0.432 um grid, which leaves
+  strips of 16.2 um west and 16.6 um east.
 * Corridor: the same 24.1 um on M7, at x 187.0 to 211.1 um over the channel
   between columns 1 and 2 and the tiles beside it.
 
@@ -623,16 +628,16 @@ SRAM stacks and pin bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An SRAM is 8.36 um (decision banks) or 8.93 um (set memories) wide, and its
-rows are cut 2.16 um around it. A stack centred in an 18 um strip would leave
-about 4 um of rows on each side, too little for the set engine, the hold
-buffers and the clock feeder. The stacks therefore sit flush with the core's
-west and east edges, with their pins facing the array:
+rows are cut 2.16 um around it. A stack in the middle of a 16 um strip would
+leave about 3 um of rows on each side, too little for the set engine, the
+hold buffers and the clock feeder. The stacks therefore sit flush with the
+core's west and east edges, with their pins facing the array:
 
 * West, at the north end: ``lo`` at y 275.1 um and ``hi`` at 228.7 um
-  (mirrored). Their pin edge is 9.0 um from the array, with 5.8 um of rows
-  between the halo and the tiles' halo.
+  (mirrored). Their pin edge is 7.3 um from the array, with 4.0 um of rows
+  between the SRAM halo and the tiles' halo.
 * East, at the south end: the four decision banks from y 1.6 to 182.4 um,
-  10.2 um from the array, with 6.9 um of rows.
+  8.2 um from the array, with 5.0 um of rows.
 
 The pin bands lie clear of the stacks. On the west edge, from the south, as
 fractions of the core height: test and every scan port 0 to 0.09, ``clk``,
@@ -648,39 +653,44 @@ check-floorplan-broken`` moves ``clk`` beside the set stack and sees it fail).
 Tile order
 ~~~~~~~~~~
 
-The column pitch grows by 7.8 um and the row pitch shrinks by 8.6 um, so the
+The column pitch grows by 8.6 um and the row pitch shrinks by 8.6 um, so the
 order was solved again. ``scripts/tile_order.py`` places each tile's
 ``pm_in_j`` pins on the edge that faces their drivers, as the tile floorplan
 does, and measures every path-metric edge from the middle of the ``pm_out``
 span to the middle of the ``pm_in_j`` span. It ranks orders by their worst
 edge, then by the sum of all 64, then by the set chains' hops and how far
-east the set chains enter and leave. Its run with seed 5 and 10 starts gives:
+east the set chains enter and leave. Its run with seed 5 and 10 starts gives
+(seeds 6 and 7 with 30 starts find no better worst edge):
 
-=====================================  ===================  ================
-order                                  worst edge (um)      set chain hops
-=====================================  ===================  ================
-release 1.0's, at its own pitches      270.5                longest 158 um
-release 1.0's, at the compact pitches  292.2                longest 158 um
-compact                                270.9                longest 251 um
-=====================================  ===================  ================
+=====================================  ===============  ==================
+order                                  worst edge (um)  set chain hops
+=====================================  ===============  ==================
+release 1.0's, at its own pitches      270.5            longest 158 um
+release 1.0's, at the compact pitches  294.8            longest 159 um
+compact                                273.0            longest 235 um
+=====================================  ===============  ==================
 
 =====  =====  =====  =====  =====
 row    col 0  col 1  col 2  col 3
 =====  =====  =====  =====  =====
-0      9      10     2      8
-1      6      1      4      0
-2      5      14     11     12
-3      7      13     15     3
+0      9      6      7      5
+1      10     4      14     13
+2      2      8      1      3
+3      0      11     12     15
 =====  =====  =====  =====  =====
 
-With this order ``pm_in_0`` faces east, ``pm_in_1`` west, ``pm_in_2`` north
-and ``pm_in_3`` south. The set chains and the tile scan chains keep the
-RTL's order, which follows release 1.0's rows and column pairs, so their hops
-are now up to two row pitches and one column pitch long (244 um between tile
-origins). Both run at one hop a cycle, and scan only in shift mode.
+The pins face as in release 1.0: ``pm_in_0`` south, ``pm_in_1`` north,
+``pm_in_2`` west and ``pm_in_3`` east. The set chains and the tile scan
+chains keep the RTL's order, which follows release 1.0's rows and column
+pairs, so a set chain hop is now up to one row pitch and one column pitch
+(169.3 um between tile origins). Set data move one hop a cycle, and scan
+shifts at 10 ns.
 
-The worst edge is 270.9 um against release 1.0's 270.5 um, measured alike, so
-the loop budget's wire line stays 250 ps (250.4 ps scaled).
+The worst edge is 273.0 um against release 1.0's 270.5 um, measured alike, so
+the loop budget's wire line grows from 250 to 252 ps. The first build of
+81.00 x 64.80 um tiles in another order (worst edge 270.9 um) read a flat
+loop slack of +52.7 ps at SS on its global routes, against the 25 ps that
+the outline needs there (run compact-gr-0, ``runs/compact.rst``).
 
 Power
 ~~~~~

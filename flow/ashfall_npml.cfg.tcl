@@ -140,11 +140,15 @@ switch -- $outline {
     # Every scan port sits in the test band: the tiles of a chain no longer
     # share a row.
     set scan_row_chains {}
+    # The compact tile's view places its flops 8.0 to 23.1 ps later behind
+    # the clock pin than release 1.0's (211.9 to 270.1 ps at SS), so the flat
+    # window moves by as much until flat timing of this outline measures it.
+    set tile_flop_window {227.0 287.1}
   }
 }
 
 # LOOP
 # Loop wire of the plan's budget, worst edge, ps at SS. scripts/tile_order.py
 # measures release 1.0's order at its pitches at 270.5 um pin span to pin
-# span, and the compact order at 270.9 um, so one figure serves both.
-set loop_wire_budget 250
+# span, and the compact order at 273.0 um, 0.9% longer.
+set loop_wire_budget [expr {$outline eq "compact" ? 252 : 250}]

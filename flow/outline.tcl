@@ -6,8 +6,8 @@
 #
 #   square   release 1.0: square tiles (73.44 x 72.36 um) in a 438.75 x 351.0 um
 #            die, whose west and east strips are 53.9 um wide.
-#   compact  plan A of the compact outline (doc/plan.rst, section "Compact
-#            outline"): tiles of 81.00 x 64.80 um in a 398.25 x 318.60 um die.
+#   compact  the compact outline (doc/plan.rst, section "Compact outline"):
+#            tiles of 82.08 x 64.80 um in a 398.25 x 318.60 um die.
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "square"}]
 
 # Array position of each trellis state, row 0 at the north, column 0 at the
@@ -24,16 +24,16 @@ switch -- $outline {
     }
   }
   compact {
-    # Core 78.84 x 62.64 um (73 x 58 steps of 1.08 um), 58.0% of the
-    # synthesized cells, outline 81.00 x 64.80 um. The order is the one that
-    # scripts/tile_order.py finds for these pitches: worst path-metric edge
-    # 270.9 um pin to pin.
-    set tile_core_size {78.84 62.64}
+    # Core 79.92 x 62.64 um (74 x 58 steps of 1.08 um), outline 82.08 x
+    # 64.80 um: 58.5% once the flops are scan flops, as in release 1.0. The
+    # order is the one that scripts/tile_order.py finds for these pitches:
+    # worst path-metric edge 273.0 um pin to pin.
+    set tile_core_size {79.92 62.64}
     set tile_array {
-      {9 10 2 8}
-      {6 1 4 0}
-      {5 14 11 12}
-      {7 13 15 3}
+      {9 6 7 5}
+      {10 4 14 13}
+      {2 8 1 3}
+      {0 11 12 15}
     }
   }
   default {

@@ -5,7 +5,7 @@
 set target_outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "square"}]
 set target_tile_arrays {
   square  {{9 6 5 7} {10 4 14 13} {8 11 1 15} {2 0 3 12}}
-  compact {{9 10 2 8} {6 1 4 0} {5 14 11 12} {7 13 15 3}}
+  compact {{9 6 7 5} {10 4 14 13} {2 8 1 3} {0 11 12 15}}
 }
 if {![dict exists $target_tile_arrays $target_outline]} {
   error "no targets for outline $target_outline"
@@ -16,9 +16,9 @@ set target_tile_array [dict get $target_tile_arrays $target_outline]
 set target_chains {lo {9 6 4 10 8 11 0 2} hi {5 7 13 14 1 15 12 3}}
 set target_scan_tiles {{9 6 5 7} {10 4 14 13} {8 11 1 15} {2 0 3 12}}
 # A set chain hop in release 1.0's order is one pitch; in the compact order
-# the longest hop, tile origin to tile origin, is 244 um (two row pitches and
-# one column pitch).
-set target_set_hop_max {square 0.0 compact 250.0}
+# the longest hop, tile origin to tile origin, is one row pitch and one column
+# pitch (169.3 um).
+set target_set_hop_max {square 0.0 compact 170.0}
 # Ports whose pins keep room for their registers between the die edge and the
 # array: a pin beside an SRAM stack (its halo included) must leave at least
 # this much between the edge and the halo.

@@ -54,8 +54,9 @@ $(FLAT_DIR)/views/%.spef: $$(call flat_database,$$*)
 
 # The globally routed top (FLAT_TOP_STAGE = route_global) has no wires to
 # extract: its parasitics are the route stage's own estimate on global routes,
-# written beside its database.
-$(FLAT_DIR)/views/ashfall_npml.route_global.spef: $(BUILD)/ashfall_npml/route_global.spef
+# written beside its database for each corner loaded; the kit has one set of
+# extraction rules, so the SS file serves every corner.
+$(FLAT_DIR)/views/ashfall_npml.route_global.spef: $(BUILD)/ashfall_npml/route_global_SS.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
