@@ -640,10 +640,15 @@ core's west and east edges, with their pins facing the array:
   8.2 um from the array, with 5.0 um of rows.
 
 The pin bands lie clear of the stacks. On the west edge, from the south, as
-fractions of the core height: test and every scan port 0 to 0.09, ``clk``,
-``axi_clk``, the resets and ``smp_*`` 0.10 to 0.28, the AXI port 0.30 to
-0.66, and the set stack above 0.70. On the east edge the decision stack takes
-0 to 0.58 and ``dec_*`` lie at 0.66 to 0.86. The input registers and the
+fractions of the core height: ``scan_en`` and the scan ports of chains 2 to 7
+0 to 0.09, ``clk``, ``axi_clk``, the resets and ``smp_*`` 0.10 to 0.28, the
+AXI port 0.30 to 0.64, the scan ports of chains 0 and 1 0.65 to 0.69, and the
+set stack above 0.70. Tile scan chains 0 and 1 end in rows 0 and 1, and 2 and
+3 in row 3, so each port lies near its chain's end. With every scan port in
+the south band, ``scan_out[1]`` missed its mission-mode budget by 51.6 ps on
+global routes (tile 13, at the north-east, drove it across the die). On the
+east edge the decision stack takes 0 to 0.58 and ``dec_*`` lie at 0.66 to
+0.86. The input registers and the
 clock feeder so keep the whole strip width between the edge and the array.
 The floorplan check fails any pin of ``clk``, ``axi_clk``, the resets,
 ``smp_*`` or ``dec_*`` that lies beside an SRAM's halo with less than 10 um

@@ -129,16 +129,18 @@ switch -- $outline {
     set sram_place edge
     set sram_stack_west north
     set sram_stack_east south
+    # Tile scan chains 0 and 1 end in the north rows and 2 and 3 in the
+    # south row, so their ports sit in two bands. With all in the south band,
+    # scan_out[1] came 51.6 ps late in mission mode on global routes.
     set pin_groups {
-      axi     left   0.30 0.66 {s_axi_*}
+      axi     left   0.30 0.64 {s_axi_*}
       core    left   0.10 0.28 {clk axi_clk rst_n axi_rst_n smp_*}
-      test    left   0.00 0.09 {scan_en scan_in* scan_out*}
+      scan    left   0.65 0.69 {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+      test    left   0.00 0.09 {scan_en scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
       output  right  0.66 0.86 {dec_*}
       bus_in  bottom corridor {} {thru_in_*}
       bus_out top    corridor {} {thru_out_*}
     }
-    # Every scan port sits in the test band: the tiles of a chain no longer
-    # share a row.
     set scan_row_chains {}
     # The compact tile's view places its flops 8.0 to 23.1 ps later behind
     # the clock pin than release 1.0's (211.9 to 270.1 ps at SS), so the flat

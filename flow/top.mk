@@ -185,6 +185,16 @@ $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.sha256
 
 $(TOP_DIR)/route.sha256: $(TOP_DIR)/balance.odb flow/top_clock.tcl flow/top_loop.tcl
 
+# GLOBAL-ROUTE CONGESTION
+# Usage and overflow by layer of the route stage's global routes, routed once
+# more from its database with the stage's settings
+route-congestion: $(TOP_DIR)/route_global.odb scripts/route_congestion.tcl
+	@LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) THREADS=$(call level_threads,$(TOP)) $(OPENROAD) scripts/route_congestion.tcl \
+	  > $(TOP_DIR)/reports/route_congestion.log 2>&1 || (tail -n 20 $(TOP_DIR)/reports/route_congestion.log; exit 1)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_DIR)/reports/route_congestion.log
+
+.PHONY: route-congestion
+
 # The ECO sets the top's clock once more on extraction.
 $(TOP_DIR)/eco.sha256: flow/top_clock.tcl flow/top_eco_clock.tcl
 
