@@ -261,7 +261,10 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - North and south strips of at least 12.42 um give a 318.60 um die with
        eight VDD rows (80 bumps). VSS, staggered by half a pitch, still has
        seven rows of nine (63 bumps) on that die, which the plan now states.
-       IR is analysed on the compact die's own bumps.
+       IR is analysed on the compact die's own bumps. The first compact build
+       read VSS 2.12% there, at the SRAM stacks by the die's west and east
+       edges, 26 um from the nearest VSS column; M8 straps at half the pitch
+       (10.8 um) brought it to 1.54% on the same database.
      - sign-off IR of the compact top at TT, and the IR group at FF power
    * - C2
      - Room in the side strips: with the 2.16 um row cut around each SRAM, a

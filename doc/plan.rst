@@ -707,3 +707,17 @@ the compact top's grid into ``signoff/ashfall_npml.compact.power.toml``
 (``make OUTLINE=compact feed-points``). IR drop is judged on these points at
 TT power, as in release 1.0, and once more at FF power, where it is stated
 against FF's 0.77 V supply.
+
+VSS's outer bump columns stand 26.68 um from the die's west edge and 25.97 um
+from its east edge, where the SRAM stacks sit flush with the core, while VDD
+has a column over each stack. The stacks' ground current therefore runs
+sideways on M8 to the nearest VSS column. With release 1.0's M8 straps (1.6 um
+at a 21.6 um pitch), the sign-off run of compact-1 read VSS 2.12% at TT
+(14.9 mV at the north-west SRAM, against the top's 2%) and VDD 1.17%. The
+compact grid puts its M8 straps at half that pitch (10.8 um), which is power
+only: signals stop at M7. On compact-1's routed database with only the grid
+rebuilt so, VSS read 1.54% (10.7 mV) and VDD 0.81% at TT, and VSS 1.27% and
+VDD 0.78% of 0.77 V at FF power (``runs/compact.rst``). A wider strap was not
+an option: pdngen limits M8 to 2.0 um. Plan B's die was not taken for this: by
+the same rule its VSS columns stand 26.68 and 34.07 um from its west and
+east edges, no nearer its SRAM stacks (reasoned from the rule, not run).

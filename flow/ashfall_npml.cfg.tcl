@@ -122,13 +122,19 @@ switch -- $outline {
   }
   compact {
     # South and north strips of 12.42 um, so that the die keeps eight rows of
-    # supply bumps. The SRAM stacks sit flush with the core's west and east
+    # VDD bumps (VSS, half a pitch higher, keeps seven). The SRAM stacks sit flush with the core's west and east
     # edges, the set stack at the north end and the decision stack at the
     # south end, and the pin bands lie clear of both.
     set strip_depth_min 12.42
     set sram_place edge
     set sram_stack_west north
     set sram_stack_east south
+    # M8 straps at half release 1.0's pitch. VSS's bump columns stand 18 to
+    # 21 um in from the core's west and east edges, where the SRAM stacks
+    # sit, so their ground current runs sideways on M8. With the 21.6 um
+    # pitch, VSS dropped 2.12% at TT at the north-west SRAM (14.9 mV, against
+    # the top's 2%); at 10.8 um, 1.54% (10.7 mV), on the same database.
+    set pdn_m8 {1.6 1.6 10.8 4.0}
     # Tile scan chains 0 and 1 end in the north rows and 2 and 3 in the
     # south row, so their ports sit in two bands. With all in the south band,
     # scan_out[1] came 51.6 ps late in mission mode on global routes.
