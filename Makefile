@@ -2,16 +2,17 @@
 SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
-# The die outline (flow/outline.tcl): square is release 1.0's, compact the
-# smaller one. Each is built under build/OUTLINE and judged under its own name.
-OUTLINE ?= square
+# The die outline (flow/outline.tcl): compact is the default, square is
+# release 1.0's (make OUTLINE=square). Each is built under build/OUTLINE and
+# judged under its own name.
+OUTLINE ?= compact
 BUILD_ROOT ?= build
 BUILD ?= $(BUILD_ROOT)/$(OUTLINE)
 LEVELS := npml_tile ashfall_npml
 
 export THREADS OUTLINE
 
-.PHONY: all cases check-cases check-model ci ci-flow ci-flow-compact signoff
+.PHONY: all cases check-cases check-model ci ci-flow ci-flow-square ci-flow-compact signoff
 
 all: ci
 
@@ -28,11 +29,11 @@ check-model:
 # CONTINUOUS INTEGRATION
 # Four independent chains, run side by side with make -j4: the function checks
 # of each level, and the flow of the tile through global placement with the
-# top's floorplan on it, for the default outline and for the compact one.
+# top's floorplan on it, for each outline.
 CI_CORES ?= 4
 
 ci: check-cases check-model four-state
-	$(MAKE) -j4 ci-function-ashfall_npml ci-function-npml_tile ci-flow ci-flow-compact
+	$(MAKE) -j4 ci-function-ashfall_npml ci-function-npml_tile ci-flow-square ci-flow-compact
 
 ci-function-%:
 	signoff run signoff/$*.toml -D outline=$(OUTLINE) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$*
@@ -45,6 +46,10 @@ ci-flow:
 	signoff run signoff/npml_tile.toml -D outline=$(OUTLINE) --early $(BUILD)/npml_tile/gpl.odb
 	signoff run signoff/ashfall_npml.toml -D outline=$(OUTLINE) --early $(BUILD)/ashfall_npml/synth.v
 	$(MAKE) vt-npml_tile
+
+# Release 1.0's outline
+ci-flow-square:
+	$(MAKE) OUTLINE=square BUILD=$(BUILD_ROOT)/square ci-flow
 
 # The compact outline's flow, and its floorplan check seen to fail on a clock
 # pin moved behind the set SRAMs

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 # OUTLINE
 # The die outline (flow/outline.tcl) is built under a folder of its own.
-OUTLINE ?= square
+OUTLINE ?= compact
 BUILD_ROOT ?= build
 BUILD ?= $(BUILD_ROOT)/$(OUTLINE)
 export FLOW_HOME OUTLINE

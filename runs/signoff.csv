@@ -13,6 +13,20 @@ ashfall_npml,setup_slack_ns,0.027425
 ashfall_npml,synth_cells,9475
 ashfall_npml,timed_endpoints,14286
 ashfall_npml,wire_length_um,472879
+ashfall_npml-compact,bench_bits_per_cycle,2
+ashfall_npml-compact,cell_area_um2,2648.05
+ashfall_npml-compact,core_area_um2,125339
+ashfall_npml-compact,die_area_um2,126882
+ashfall_npml-compact,excepted_endpoints,8
+ashfall_npml-compact,exceptions,10
+ashfall_npml-compact,hold_slack_ns,0.005025
+ashfall_npml-compact,max_delays_ns,13.75
+ashfall_npml-compact,period_ns,1.25
+ashfall_npml-compact,power_mw,94.0002
+ashfall_npml-compact,setup_slack_ns,0.032356
+ashfall_npml-compact,synth_cells,9475
+ashfall_npml-compact,timed_endpoints,14286
+ashfall_npml-compact,wire_length_um,488877
 npml_tile,bench_bits_per_cycle,2
 npml_tile,cell_area_um2,3341.63
 npml_tile,core_area_um2,5003.86
@@ -26,3 +40,16 @@ npml_tile,setup_slack_ns,0.007461
 npml_tile,synth_cells,22433
 npml_tile,timed_endpoints,8510
 npml_tile,wire_length_um,89981.1
+npml_tile-compact,bench_bits_per_cycle,2
+npml_tile-compact,cell_area_um2,3347.93
+npml_tile-compact,core_area_um2,5006.19
+npml_tile-compact,die_area_um2,5318.78
+npml_tile-compact,excepted_endpoints,0
+npml_tile-compact,exceptions,2
+npml_tile-compact,hold_slack_ns,0.002311
+npml_tile-compact,period_ns,1.25
+npml_tile-compact,power_mw,3.61248
+npml_tile-compact,setup_slack_ns,0.006784
+npml_tile-compact,synth_cells,22433
+npml_tile-compact,timed_endpoints,8510
+npml_tile-compact,wire_length_um,90201.1

@@ -5,11 +5,12 @@ patience = 8
 related_clocks = [["clk", "axi_clk"]]
 
 # The outline (flow/outline.tcl) names the configuration, LEVEL-OUTLINE,
-# and its build folder, build/OUTLINE: -D outline=compact judges the compact
-# outline. Another build folder is named with -D build=FOLDER. Power is
-# judged at TT; -D power_corner=SS or FF gives the other corners.
+# and its build folder, build/OUTLINE: compact by default, -D outline=square
+# judges release 1.0's outline. Another build folder is named with
+# -D build=FOLDER. Power is judged at TT; -D power_corner=SS or FF gives
+# the other corners.
 [vars]
-outline = "square"
+outline = "compact"
 build = "build"
 power_corner = "TT"
 
