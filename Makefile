@@ -63,16 +63,18 @@ ci-flow-compact:
 # and the project's own checks. Run it as make -k -j2 signoff: the tile's
 # sign-off then runs beside the top's build, and one failing check does not
 # hide the others. The top's run needs the tile's verdict.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS_npml_tile ?= 3
 SIGNOFF_JOBS_ashfall_npml ?= 12
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-npml_tile signoff-ashfall_npml own-checks
 
 signoff-npml_tile: views-npml_tile
-	signoff run signoff/npml_tile.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_npml_tile)
+	signoff run signoff/npml_tile.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_npml_tile) $(SIGNOFF_FLAGS)
 
 signoff-ashfall_npml: views-npml_tile views-ashfall_npml signoff-npml_tile
-	signoff run signoff/ashfall_npml.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_ashfall_npml)
+	signoff run signoff/ashfall_npml.toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS_ashfall_npml) $(SIGNOFF_FLAGS)
 
 # On an empty build folder make finds no rule for the flat-timing views and
 # the final checks' reports, which name the finished databases, so the checks

@@ -336,3 +336,58 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 2,626
      - ``release-1.0.rst``; SIGNOFF PASS (31 groups), release bars PASS (31); DEF equal to top-route-9's
+   * - tile-compact-1
+     - b465380
+     - npml_tile
+     - compact outline, 81.00 x 64.80 um: synthesis to views, partial sign-off
+     - +3.0 (own extraction)
+     - 0.0
+     - \-
+     - 0
+     - 1 (sign-off)
+     - \-
+     - ``compact.rst``; retired: starting utilization 59.3%, one M3 corner-spacing marker
+   * - compact-gr-0
+     - b465380
+     - ashfall_npml
+     - compact outline on tile-compact-1, to global route; flat timing on its routes
+     - -35.8 (flat, SS)
+     - \-
+     - -0.4 (flat, SS)
+     - 0
+     - \-
+     - \-
+     - ``compact.rst``; loop +52.7 ps; stopped in detailed routing
+   * - tile-compact-2
+     - c2f8aea
+     - npml_tile
+     - compact outline, 82.08 x 64.80 um: synthesis to views, full sign-off
+     - +6.8 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 3,348
+     - ``compact.rst``; SIGNOFF PASS; 5,318.8 um2
+   * - compact-gr-1
+     - c2f8aea
+     - ashfall_npml
+     - on tile-compact-2, to global route; flat timing on its routes
+     - -51.6 (flat, SS)
+     - -51.6 (flat, SS)
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``compact.rst``; loop +42.8 ps; ``scan_out[1]`` across the die; stopped
+   * - compact-1
+     - 57fb7ca
+     - ashfall_npml
+     - on tile-compact-2, synthesis to views, four ECO rounds, SLVT stage; full sign-off
+     - +32.4 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 2,648
+     - ``compact.rst``; IR fails: VSS 2.12% at the set SRAMs; 29 groups pass
