@@ -168,10 +168,78 @@ M8 straps                     VDD, TT     VSS, TT     VDD, FF     VSS, FF
 ============================  ==========  ==========  ==========  ==========
 1.6 um at 21.6 um (built)     1.17%       2.12%       not run     not run
 1.6 um at 10.8 um             0.81%       1.54%       0.78%       1.27%
-3.2 um at 21.6 um             not run: pdngen limits M8 to 2.0 um (PDN-0107)
+3.2 um at 21.6 um             not run     not run     not run     not run
 ============================  ==========  ==========  ==========  ==========
+
+The 3.2 um strap was not run, because pdngen limits M8 to 2.0 um
+(PDN-0107).
 
 FF figures are at FF power, against 0.77 V. Signals stop at M7, so the M8
 pitch changes no routing resource. The compact outline takes M8 at 10.8 um
 (``flow/ashfall_npml.cfg.tcl``), and the top was built again from synthesis
 with it as compact-2.
+
+The release build: compact-2
+----------------------------
+
+Compact-2 is the first build of the top with M8 at 10.8 um, and it is release
+1.1's build. It was made in a fresh clone of ``c56a3d3`` with ``build/``
+linked to an empty folder (``make -k -j2 signoff``, see
+``runs/release-1.1.rst``). The tile came out as tile-compact-2 again: its
+views equal the committed ones, and its sign-off figures equal those of its
+first run. The top took 2.1 hours from synthesis to its views.
+
+Detailed routing ended at setup -0.4 ps in the flow, as on compact-1. The
+four ECO rounds found and mended nearly what they did on compact-1
+(``build/compact/ashfall_npml/reports/eco*_status.txt``):
+
+=====  ==================================  ===============================================  ==================
+round  started at (setup / hold)           mended                                           routing
+=====  ==================================  ===============================================  ==================
+1      +5.5 / -1.5 ps                      clock balance, 137 buffers                       clean, 278 nets
+2      +43.5 / +1.1 ps                     clock balance, 4 buffers                         clean, 18 nets
+3      (clock-pin slew)                    no buffer needed; port registers in 67 stages    clean, 167 nets
+4      +31.8 / +1.3 ps                     7 hold buffers at scan inputs of ``errors``,     clean, 14 nets
+                                           below the round's 5 ps margin; no clock driver
+                                           resized (registers 597.9 to 684.3 ps at SS)
+=====  ==================================  ===============================================  ==================
+
+Round 1 stopped on DRT-1231 at the same pin as in compact-1
+(``u_thru_bus.south_data[148]``) and routed clean in its second session. The
+SLVT stage found no path through a tile output under its 15 ps and swapped
+no cell.
+
+Sign-off of compact-2
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels pass (``make -k -j2 signoff SIGNOFF_FLAGS=--record`` at
+``ac21ca0``). The top's run, excerpt::
+
+    PASS  ir           2 of 2 items passed, 664 s
+    PASS  mutants      2 of 2 items passed, 1113 s
+    PASS  drc          3 of 3 items passed, 1179 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS ashfall_npml-compact: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+IR now reads VSS 1.54% (10.7 mV) and VDD 0.82% at TT, the grid trial's
+figures within 0.01%, and at FF power VSS 1.27% (9.8 mV of 0.77 V) and VDD
+0.78%. The worst VSS point is still the ``lo`` set SRAM at the west edge.
+Setup is +31.2 ps and hold +5.0 ps, against +32.4 and +5.0 on compact-1.
+
+==================================  ====================  ====================
+figure                              compact-1             compact-2
+==================================  ====================  ====================
+M8 pitch                            21.6 um               10.8 um
+IR at TT, VDD / VSS                 1.17% / 2.12%         0.82% / 1.54%
+sign-off setup / hold               +32.4 / +5.0 ps       +31.2 / +5.0 ps
+power at TT                         94.00 mW              94.01 mW
+wire length                         488,877 um            488,887 um
+sign-off verdict                    FAIL (IR)             PASS, 29 groups
+==================================  ====================  ====================
+
+Flat timing of compact-2 meets setup and hold at every corner in both
+modes, with the loop at +75.2 ps (SS), +349.4 ps (TT) and +501.1 ps (FF) and
+a skew of 86.5 ps at SS. The sixteen tile clock pins lie between 376.6 and
+392.6 ps at SS on the finished extraction (16.0 ps). The own checks pass,
+and ``runs/release-1.1.rst`` has every figure of the release build.

@@ -391,3 +391,25 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 2,648
      - ``compact.rst``; IR fails: VSS 2.12% at the set SRAMs; 29 groups pass
+   * - release-1.1 (tile-compact-2)
+     - c56a3d3, sign-off ac21ca0
+     - npml_tile
+     - fresh clone on an empty folder, ``make -k -j2 signoff``, then ``--release``
+     - +6.8 (sign-off)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 3,348
+     - ``release-1.1.rst``; SIGNOFF PASS; views equal to tile-compact-2's
+   * - release-1.1 (compact-2)
+     - c56a3d3, sign-off ac21ca0
+     - ashfall_npml
+     - the same build, on that tile: M8 at 10.8 um, four ECO rounds, SLVT stage; full sign-off, flat timing
+     - +17.9 (flat, SS)
+     - 0.0 (flat, SS)
+     - +5.0 (flat, FF)
+     - 0
+     - 0
+     - 2,649
+     - ``compact.rst``, ``release-1.1.rst``; SIGNOFF PASS (29 groups); IR 1.54% VSS; loop +75.2 ps; skew 86.7 ps
