@@ -264,7 +264,8 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
        IR is analysed on the compact die's own bumps. The first compact build
        read VSS 2.12% there, at the SRAM stacks by the die's west and east
        edges, 26 um from the nearest VSS column; M8 straps at half the pitch
-       (10.8 um) brought it to 1.54% on the same database.
+       (10.8 um) brought it to 1.54% on the same database, and the top built
+       so (compact-2) reads VSS 1.54% and VDD 0.82% at TT.
      - sign-off IR of the compact top at TT, and the IR group at FF power
    * - C2
      - Room in the side strips: with the 2.16 um row cut around each SRAM, a
@@ -295,5 +296,5 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
        corner's supply, which gives about 1.44% of 0.77 V.
      - M
      - The estimate dropped; IR at FF power reported as the analysis gives it,
-       against 0.77 V.
+       against 0.77 V: VSS 1.27% (9.8 mV) and VDD 0.78% on compact-2.
      - the IR group at FF power on the compact top

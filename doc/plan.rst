@@ -587,19 +587,19 @@ column pitch in 0.432 um steps, row pitch in 2.16 um steps, channels at most
 12 um and 1.08 um of core margin at the top. The compact sizes are those of
 the floorplan stage (``reports/floorplan_sizes.txt``).
 
-=========================  ==============================  ===============================
-size                       release 1.0                     compact
-=========================  ==============================  ===============================
-tile core                  71.28 x 70.20 um                79.92 x 62.64 um
-starting utilization       58.5%                           58.5%
-tile outline               73.44 x 72.36 um (5,314 um2)    82.08 x 64.80 um (5,319 um2)
-column pitch, channel      85.104 um, 11.664 um            93.744 um, 11.664 um
-row pitch, channel         84.240 um, 11.880 um            75.600 um, 10.800 um
-array                      328.75 x 325.08 um              363.31 x 291.60 um
-south and north strips     11.88 um                        11.88 and 12.96 um
-west and east strips       53.9 um                         16.2 and 16.6 um
-die                        438.75 x 351.0 um (154,001 um2)  398.25 x 318.60 um (126,883 um2)
-=========================  ==============================  ===============================
+=========================  =================================  =================================
+size                       release 1.0                        compact
+=========================  =================================  =================================
+tile core                  71.28 x 70.20 um                   79.92 x 62.64 um
+starting utilization       58.5%                              58.5%
+tile outline               73.44 x 72.36 um (5,314 um2)       82.08 x 64.80 um (5,319 um2)
+column pitch, channel      85.104 um, 11.664 um               93.744 um, 11.664 um
+row pitch, channel         84.240 um, 11.880 um               75.600 um, 10.800 um
+array                      328.75 x 325.08 um                 363.31 x 291.60 um
+south and north strips     11.88 um                           11.88 and 12.96 um
+west and east strips       53.9 um                            16.2 and 16.6 um
+die                        438.75 x 351.0 um (154,001 um2)    398.25 x 318.60 um (126,883 um2)
+=========================  =================================  =================================
 
 * Tile: the starting utilization is that of the synthesized cells once the
   floorplan has made their flops scan flops, as the floorplan check measures
@@ -721,3 +721,22 @@ VDD 0.78% of 0.77 V at FF power (``runs/compact.rst``). A wider strap was not
 an option: pdngen limits M8 to 2.0 um. Plan B's die was not taken for this: by
 the same rule its VSS columns stand 26.68 and 34.07 um from its west and
 east edges, no nearer its SRAM stacks (reasoned from the rule, not run).
+
+Plan taken
+~~~~~~~~~~
+
+Plan A is taken, with the M8 pitch above. Its top met each figure that
+could have sent the outline to plan B (``runs/compact.rst``):
+
+===============================================  ===========================  ==============================
+figure                                           needed                       plan A
+===============================================  ===========================  ==============================
+global-route overflow, strips, stacks, corridor  none                         0 on every layer (compact-1)
+pins of clock, resets, samples and decisions     clear of the SRAM stacks     pass (floorplan check)
+flat loop setup at SS after global route         at least 25 ps               +42.6 ps (compact-1)
+IR on the compact die's own bumps, TT            at most 2%                   1.54% on VSS (compact-2)
+===============================================  ===========================  ==============================
+
+IR was the one figure that plan A first missed (2.12% on compact-1), and its
+cause lay in the strips' M8 rather than in the outline, so plan B was not
+built. The finished top, compact-2, is release 1.1.
