@@ -18,14 +18,18 @@ rounds and SLVT stage. Release 1.0's top (438.75 x 351.0 um) is in
 `runs/img/ashfall_npml_final9.png`.*
 
 **Release 1.1 is commit `ac21ca0`.** It is release 1.0's RTL in the compact
-outline: a 398.25 x 318.60 um die (126,883 um2, 17.6% less than release
+outline: a 398.25 x 318.60 um die (126,882 um2, 17.6% less than release
 1.0's 154,001 um2) on tiles of 82.08 x 64.80 um, within the top's outline
-goal of 132,100 um2. A fresh clone, built on an empty folder with
-`make -k -j2 signoff`, gives SIGNOFF PASS at both levels (the top 29
-groups, the tile 28) and passes every own check, and
-`signoff run signoff/LEVEL.toml --release` then gives SIGNOFF PASS at both
+goal of 132,100 um2. A fresh clone on an empty folder built every stage with
+`make -k -j2 signoff` at `c56a3d3`, and was moved to `ac21ca0` once the
+top's views of that build were committed, which changes no stage input.
+There `make -k -j2 signoff SIGNOFF_FLAGS=--record` found every stage up to
+date, gave SIGNOFF PASS at both levels (the top 29 groups, the tile 27, each
+with its figures recorded) and passed every own check, and
+`signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both
 levels (the tile 28 groups, the top 30). From the first start of the make
-to the last verdict took 4 h 9 min on this machine. The release record, `runs/release-1.1.rst`, gives the
+to the last verdict took 4 h 9 min on this machine. The release record,
+`runs/release-1.1.rst`, gives the
 verdicts, figures, wall times, a comparison with release 1.0 and the SHA-256
 sums of the GDS, netlist and SPEF of both levels; `runs/compact.rst` has the
 runs that chose the outline.
@@ -64,7 +68,7 @@ run. Release 1.0's figures are compared with them in the release record.
 | cross-tile loop | meets setup at 800 MHz | flat timing: setup +75.2 ps (SS), +349.4 ps (TT), +501.1 ps (FF); hold +183.0 / +126.8 / +92.7 ps | flat timing of compact-2 |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +17.9 ps (SS), +72.3 ps (TT), +82.4 ps (FF); hold +14.1 ps (SS), +9.6 ps (TT), +5.0 ps (FF); shift setup at least 3,751.5 ps | flat timing of compact-2 |
 | core-clock skew, all registers | at most 100 ps | 86.5 ps at SS, 86.3 ps at TT, 86.7 ps at FF (flat, with SPEF) | flat timing of compact-2 |
-| skew between tile clock pins | 30 ps | 16.0 ps at SS on extraction (376.6 to 392.6 ps), read with the flow's clock report (`flow/top_clock.tcl`) on the finished database | compact-2 |
+| skew between tile clock pins | 30 ps | 16.0 ps at SS on extraction (376.6 to 392.6 ps), read in one OpenROAD session with the flow's clock report (`report_clock_balance` of `flow/top_clock.tcl`) on the finished database and its SPEF, not a make target | compact-2 |
 | static IR drop | 1% tile, 2% top | tile 0.063%; top 0.82% (VDD) and 1.54% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.78% and 1.27% of 0.77 V, the tiles at their TT power | sign-off runs of tile-compact-2 and compact-2; FF: IR group alone with `-D power_corner=FF` |
 | power | no target; `workload` bench activity | tile 3.15 / 3.61 / 4.79 mW at SS / TT / FF; whole block 84.8 / 94.0 / 116.2 mW, of which the top's own cells 8.7 / 10.5 / 13.7 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF |
 | outline (die area) | tile at most 5,320 um2, top at most 132,100 um2 | tile 82.08 x 64.80 um (5,318.8 um2, core 5,006.2); top 398.25 x 318.60 um (126,882 um2, core 125,339); both goals pass | sign-off runs of tile-compact-2 and compact-2 |
