@@ -241,5 +241,6 @@ sign-off verdict                    FAIL (IR)             PASS, 29 groups
 Flat timing of compact-2 meets setup and hold at every corner in both
 modes, with the loop at +75.2 ps (SS), +349.4 ps (TT) and +501.1 ps (FF) and
 a skew of 86.5 ps at SS. The sixteen tile clock pins lie between 376.6 and
-392.6 ps at SS on the finished extraction (16.0 ps). The own checks pass,
+392.6 ps at SS on the finished extraction (16.0 ps), read in one OpenROAD
+session with the flow's clock report (``flow/top_clock.tcl``). The own checks pass,
 and ``runs/release-1.1.rst`` has every figure of the release build.
