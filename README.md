@@ -133,9 +133,6 @@ Open:
   (two tops, k-induction, depth 28, `make mutant-proofs` at `5ee4450`). The
   induction over cycles that joins the two proofs is argued, not proved
   (Mutant proofs, Mutant 103).
-* CI took 44 minutes on a clean clone of `c56a3d3`, at the lowest priority
-  beside the release build, against the 20 minutes it aims at. It now runs
-  the flow of both outlines.
 
 ### How release 1.0 was closed
 
@@ -231,10 +228,9 @@ design, bench, coverage and mutants at both levels, takes the tile through
 global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. It takes the
 flow of both outlines, and sees the compact floorplan check fail on a clock
-pin moved behind the set SRAMs. On a clean clone of `c56a3d3` with an empty
-HOME it passed in 44.1 minutes, run at the lowest priority beside the release
-build (`5507cb1`, before the second outline joined CI, in 28.3 minutes in
-the same way, and `f074db5` in 16.6 minutes on an idle machine). The mutant
+pin moved behind the set SRAMs. On a clean clone of `0fda5fc` with an empty
+HOME it passed in 16.9 minutes on an idle machine, and on one of `c56a3d3`
+in 44.1 minutes, run at the lowest priority beside the release build. The mutant
 draw of the top leaves two control survivors, 96 and 97, both in the logic
 of `entry_data` (see How release 1.0 was closed).
 
