@@ -187,7 +187,7 @@ Compact-2 is the first build of the top with M8 at 10.8 um, and it is release
 linked to an empty folder (``make -k -j2 signoff``, see
 ``runs/release-1.1.rst``). The tile came out as tile-compact-2 again: its
 views equal the committed ones, and its sign-off figures equal those of its
-first run. The top took 2.1 hours from synthesis to its views.
+first run. The top's stages took 2.2 hours from synthesis to its views.
 
 Detailed routing ended at setup -0.4 ps in the flow, as on compact-1. The
 four ECO rounds found and mended nearly what they did on compact-1

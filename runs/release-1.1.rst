@@ -45,7 +45,7 @@ part                                   start     wall time    result
 tile: synthesis to views               18:48     24 min       views equal the committed ones
 tile: sign-off, ``-j 3``, at c56a3d3   19:12     37 min       SIGNOFF PASS, 28 groups
 top: synthesis to views                18:48     2.6 h        floorplan from 19:12, on the tile's views
-make at ``c56a3d3``, whole             18:48     2.6 h        stopped at the top's sign-off
+make at ``c56a3d3``, whole             18:48     2.6 h        stopped at the top's sign-off, own checks cut
 tile: sign-off with ``--record``       21:28     34 min       SIGNOFF PASS, 27 groups, record written
 own checks                             21:28     14 min       all pass
 top: sign-off with ``--record``        22:03     20 min       SIGNOFF PASS, 29 groups, record written
@@ -140,7 +140,7 @@ scan shift, top                8 chains (8,340 x 4, 706 x 3, 170), 35,648 flops,
 final check, tile and top      0 failed at each level (pin bands clear of the SRAM stacks, set
                                chain hops at most 169.3 um, channels 10.8 to 11.664 um)
 SLVT share                     6.3% of 427,590 cells (limit 28%)
-views against flat timing      done; setup through a tile output at most 30.6 ps easier on the views than flat at SS, pin by pin (``pm_out``)
+views against flat timing      done; setup through a tile output at most 37.1 ps easier on the views than flat at SS, pin by pin (``set_out``; ``pm_out`` 30.6)
 =============================  ===============================================================
 
 Against release 1.0
@@ -227,6 +227,6 @@ Rebuilding and checking the release
    signoff run signoff/npml_tile.toml --release -j 3 --out build/signoff/release_npml_tile
    signoff run signoff/ashfall_npml.toml --release -j 8 --out build/signoff/release_ashfall_npml
 
-Release 1.0 is rebuilt the same way from ``5507cb1``, or from main with
-``make OUTLINE=square -k -j2 signoff`` and ``-D outline=square`` on each
-``signoff run``.
+Release 1.0 is rebuilt the same way from ``5507cb1``. Its layout also
+builds from main with ``make OUTLINE=square``, but no sign-off of it has been
+run from main (README, Use).

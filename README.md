@@ -72,7 +72,7 @@ run. Release 1.0's figures are compared with them in the release record.
 | static IR drop | 1% tile, 2% top | tile 0.063%; top 0.82% (VDD) and 1.54% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.78% and 1.27% of 0.77 V, the tiles at their TT power | sign-off runs of tile-compact-2 and compact-2; FF: IR group alone with `-D power_corner=FF` |
 | power | no target; `workload` bench activity | tile 3.15 / 3.61 / 4.79 mW at SS / TT / FF; whole block 84.8 / 94.0 / 116.2 mW, of which the top's own cells 8.7 / 10.5 / 13.7 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF |
 | outline (die area) | tile at most 5,320 um2, top at most 132,100 um2 | tile 82.08 x 64.80 um (5,318.8 um2, core 5,006.2); top 398.25 x 318.60 um (126,882 um2, core 125,339); both goals pass | sign-off runs of tile-compact-2 and compact-2 |
-| tile views against flat timing | no target | setup through a tile output at most 30.6 ps easier on the views than flat at SS, pin by pin (pm_out; pm_obs 7.5, dec_out 6.7, set_out 37.1), against 13.6 ps on release 1.0's top-route-4; hold easier on the views in every class but pm_out (see Weaknesses) | `make view-compare` on compact-2 |
+| tile views against flat timing | no target | setup through a tile output at most 37.1 ps easier on the views than flat at SS, pin by pin (set_out; pm_out 30.6, pm_obs 7.5, dec_out 6.7), against 13.6 ps on release 1.0's top-route-4; hold easier on the views in every class but pm_out (see Weaknesses) | `make view-compare` on compact-2 |
 | SLVT share | at most 28% of all cells | 6.3% of 427,590 cells (16 tiles and the top) | `make vt-design` on compact-2 |
 | routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of tile-compact-2 and compact-2 |
 | DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (263 of 1,312 windows; the deck's stock markers 152,160), with the SRAM cells streamed empty | sign-off runs of tile-compact-2 and compact-2 |
