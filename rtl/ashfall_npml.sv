@@ -58,7 +58,7 @@ module ashfall_npml (
   logic [8:0]        entry;
   logic [33:0]       entry_data;
   logic              access_done;
-  logic              write_waiting;
+  logic              access_waiting;
   logic [33:0]       read_data;
   logic [31:0]       zone_status;
   logic              engine_busy;
@@ -157,7 +157,7 @@ module ashfall_npml (
     .entry           (entry),
     .entry_data      (entry_data),
     .access_done     (access_done),
-    .write_waiting   (write_waiting),
+    .access_waiting  (access_waiting),
     .read_data       (read_data),
     .zone_status     (zone_status),
     .sector_open     (sector_open),
@@ -214,7 +214,7 @@ module ashfall_npml (
     .entry           (entry),
     .entry_data      (entry_data),
     .access_done     (access_done),
-    .write_waiting   (write_waiting),
+    .access_waiting  (access_waiting),
     .read_data       (read_data),
     .swap_ready      (swap_ready),
     .refused         (refused),

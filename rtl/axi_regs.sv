@@ -31,7 +31,7 @@ module axi_regs (
   output logic [8:0]  entry,
   output logic [33:0] entry_data,
   input  logic        access_done,
-  input  logic        write_waiting,
+  input  logic        access_waiting,
   input  logic [33:0] read_data,
   input  logic [31:0] zone_status,
   input  logic        sector_open,
@@ -134,17 +134,18 @@ module axi_regs (
       write_pulse <= 1'b0;
 
       case (state)
-        // A set write can still wait in the core after an AXI reset. Set-window
-        // transfers are held until it is served, because the core keeps one copy
-        // of the entry and data and a new request would replace it.
+        // A set read or write can still be in the core after an AXI reset.
+        // Set-window transfers are held until it is finished, because the core
+        // keeps one copy of the entry and data and one done flag, which a new
+        // access would take over.
         IDLE: begin
           if (core_rst_n && awvalid && wvalid) begin
-            if (!(awaddr[12] && write_waiting)) begin
+            if (!(awaddr[12] && access_waiting)) begin
               awready_reg <= 1'b1;
               wready_reg <= 1'b1;
               state <= WRITE_TAKE;
             end
-          end else if (core_rst_n && arvalid && !(araddr[12] && write_waiting)) begin
+          end else if (core_rst_n && arvalid && !(araddr[12] && access_waiting)) begin
             arready_reg <= 1'b1;
             state <= READ_TAKE;
           end

@@ -12,7 +12,7 @@ module set_engine (
   input  logic [8:0]  entry,
   input  logic [33:0] entry_data,
   output logic        access_done,
-  output logic        write_waiting,     // set write taken, not yet served
+  output logic        access_waiting,    // set read or write taken, not yet finished
   output logic [33:0] read_data,
   output logic        swap_ready,
   output logic        refused,
@@ -53,6 +53,7 @@ module set_engine (
   logic [4:0]  writeback_delay;
   logic [2:0]  writeback_zone;
   logic        read_waiting;
+  logic        write_waiting;
   logic        load_issue;
   logic        load_read;
   logic        read_chain;
@@ -151,9 +152,13 @@ module set_engine (
   assign entry_address = {entry_set, entry_place, held_entry[1:0]};
 
   // ARBITRATION
-  // A swap holds every other engine decision for its cycle.
+  // A swap holds every other engine decision for its cycle. A loaded set is
+  // not swapped in while a request or a write to that set waits: both are
+  // served in the first idle cycle and replace the set, so a start in that
+  // cycle, the one after a load ends among them, keeps the active set.
   assign idle = (mode == IDLE);
-  assign swap = sector_start & loaded;
+  assign swap_ready = loaded & ~request_waiting & ~(write_waiting & (entry_set == loaded_zone));
+  assign swap = sector_start & swap_ready;
   assign busy = request_waiting | loaded | writeback_pending | (writeback_delay != 5'd0) | (mode == LOAD) | (mode == DRAIN) | (mode == COPY) | (mode == WRITEBACK);
   assign command_ok = no_flight & active_valid & ~busy & idle;
   assign refused = writeback_fire & ~command_ok;
@@ -162,7 +167,10 @@ module set_engine (
   assign serve_read = idle & ~swap & ~start_writeback & ~write_waiting & read_waiting;
   assign serve_request = idle & ~swap & ~writeback_pending & (writeback_delay == 5'd0) & ~write_waiting & ~read_waiting & ~zone_fire & request_waiting;
 
-  assign swap_ready = loaded;
+  // The AXI side takes no set-window transfer while an earlier one is still
+  // in the core, since the core keeps one entry, one data word and one done
+  // flag. After an AXI reset the earlier one can still be waiting or reading.
+  assign access_waiting = write_waiting | read_waiting | (mode == READ) | (mode == READ_DATA);
 
   // ZONE STATE
   always_ff @(posedge clk) begin
