@@ -104,8 +104,12 @@ puts "SRAM clock pins on $macro_clock_buffers buffers of their own"
 
 # TILE H-TREE
 # Every tile is R0 on a regular grid, so the 16 clock pins form a 4 x 4 grid.
-# A feeder at the clock port drives a root at their centre, the root one
-# buffer at the centre of each quadrant, and each of those its four tiles.
+# A feeder at the clock port drives a root at their centre through a repeater
+# halfway, the root one buffer at the centre of each quadrant, and each of
+# those its four tiles. The port lies about 200 um from the centre, and under
+# M8 straps at 5.4 um that one wire gave the root an input slew of 341.8 ps at
+# SS (at most 320), so the repeater is part of the tree that the latency
+# balance sees.
 # Every branch is a net of its own from a buffer at the branch point: a net
 # with several sinks is routed as a Steiner tree, whose shared trunk put 51 ps
 # between the tiles of one quadrant on global routes.
@@ -126,7 +130,9 @@ proc centre {points} {
 lassign [centre $points] root_x root_y
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
 set feeder_net [buffer_loads $clock_port_net {} $htree_buffer htree_feeder [expr {[um $port_x] + 2.0}] [um $port_y]]
-set root_net [buffer_loads $feeder_net {} $htree_buffer htree_root $root_x $root_y]
+set repeat_net [buffer_loads $feeder_net {} $htree_buffer htree_repeat \
+  [expr {([um $port_x] + 2.0 + $root_x) / 2.0}] [expr {([um $port_y] + $root_y) / 2.0}]]
+set root_net [buffer_loads $repeat_net {} $htree_buffer htree_root $root_x $root_y]
 foreach {west north} {1 1 1 0 0 1 0 0} {
   set quadrant {}
   foreach point $points {
