@@ -1,13 +1,8 @@
 source flow/common.tcl
 source flow/eco_steps.tcl
 
-# A sixth ECO round, eco6 from eco5, for two slews of the clock that
-# sign-off failed on compact-4. The H-tree feeder drives the root at the
-# array's centre over about 300 um of wire, and with M8 at 5.4 um above that
-# M7 wire the root's input read 341.8 ps at SS (at most 320). A register
-# clock pin read 66.0 ps at TT (at most 60) and 70.4 ps at SS, below the
-# third round's 80 ps at SS. Preparation and routing are those of
-# flow/eco_steps.tcl.
+# A sixth ECO round, eco6 from eco5, for clock slews that the fifth round
+# leaves. Preparation and routing are those of flow/eco_steps.tcl.
 set ::clock_tree_built 1
 load_design $build/eco5.odb
 foreach corner $corners {
@@ -25,11 +20,14 @@ set block [ord::get_db_block]
 set masters_before [eco_prepare]
 
 # H-TREE SLEW
-# An H-tree buffer whose input is over 300 ps gets a repeater of the tree's
-# own master on the line from its driver, 0.72 of the way. A wire's delay
-# grows with the square of its length, so the two shorter wires and the
-# repeater add up to about the delay of the one long wire (113.2 ps of wire on
-# compact-4), and the tiles keep their place against the register tree.
+# An H-tree buffer whose input is over 300 ps at SS gets a repeater of the
+# tree's own master on the line from its driver, 0.72 of the way, where the
+# two shorter wires and the repeater add up to about the one long wire's
+# delay. The driven buffer's own delay still falls with its sharper input
+# slew, and no clock balance follows, so such a repeater moves the tiles
+# early against the register tree (about 30 ps on compact-4, whose hold then
+# failed). The tree's own repeater between feeder and root is there so
+# that this step finds nothing to do.
 set htree_slew_limit 300.0
 set repeat_fraction 0.72
 set repeaters 0
