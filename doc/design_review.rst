@@ -233,8 +233,8 @@ Severity is S (serious: wrong results or a missed target) or M (minor).
      - STATUS bit 0 (core in reset) cannot be read while the port refuses
        transfers during a core reset.
      - M
-     - None: the port must not accept a transfer while the core is in reset;
-       the bit's limit is stated.
+     - None: the port must not accept a transfer while the core is in reset,
+       and the interface states that the bit reads 0.
      - none
    * - V5
      - "The read returns the written value" is false for registers that read

@@ -216,16 +216,16 @@ first sample accepted     the one on the pins in the first cycle out of core res
 ========================  ==============================================================
 
 A core reset alone drops every step in flight, and no decision of a step from
-before it comes out after it. The ``dec_*`` outputs are 0 from the cycle after
-the core enters reset. The tiles' sets, the active zone, ERRORS and SECTORS
-return to their reset values, and after the reset only a new ``smp_start``
-opens a sector. The AXI register file keeps its contents, and a set-window
-access that waits for the core completes with SLVERR.
+before it comes out after it. The tiles' sets, the active zone, ERRORS and
+SECTORS return to their reset values, and after the reset only a new
+``smp_start`` opens a sector. The AXI register file keeps its contents, and a
+set-window access that waits for the core completes with SLVERR.
 
 An AXI reset alone drops any transfer under way without a response. TARGET
 returns to its reset value, which the detector takes at the next sector start,
 and the staging and snapshot registers clear. The detector, the set engine
-and the active zone go on undisturbed.
+and the active zone go on undisturbed. *Ashfall-NPML interface* (Resets)
+gives the cycle of each effect of both resets.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -234,8 +234,8 @@ No port accepts a transfer while the logic behind it is in reset:
   synchronized core reset, so the AXI port takes no address or data while the
   core is in reset.
 * The AXI ready and valid outputs are 0 from the cycle after the AXI domain
-  enters reset, and the port takes a transfer again from the first cycle out
-  of it.
+  enters reset, and the port takes transfers again once the domain is out of
+  reset.
 * The through bus has no reset and passes data through either reset.
 
 The pin to first-stage paths are bounded to one period of their clock and

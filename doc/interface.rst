@@ -3,10 +3,10 @@ Ashfall-NPML interface
 
 This note gives what is seen at the ports and registers of ``ashfall_npml``
 and of its tile ``npml_tile``, fully enough to verify from. The arithmetic and
-the pipeline are in ``doc/plan.rst``. Cycle ``c`` is the clock period that
-starts at rising edge ``c`` of ``clk``. A value "on the pins in cycle ``c``" is
-sampled at the edge that ends the cycle, and an output "in cycle ``c``" changes
-at the edge that starts it.
+the pipeline are in *Ashfall-NPML design plan*. Cycle ``c`` is the clock
+period that starts at rising edge ``c`` of ``clk``. A value "on the pins in
+cycle ``c``" is sampled at the edge that ends the cycle, and an output "in
+cycle ``c``" changes at the edge that starts it.
 
 Top-level ports
 ---------------
@@ -124,19 +124,19 @@ unknown for two samples after release.
 
 Core reset alone (``rst_n``)
   Every step in flight is dropped, and no decision of a step from before the
-  reset appears after it. The outputs ``dec_*`` are 0 from the cycle after the
-  core enters reset. Samples on the pins while the core is in reset are not
-  accepted, and after the reset only a new ``smp_start`` opens a sector, so the
-  remainder of an interrupted sector is ignored. The first sample that can open
-  a sector is the one on the pins in the first cycle out of reset, which is
-  cycle 0 of the block counter. The tiles' sets return to their reset contents,
-  the active zone to 0 and the active-set valid flag to 0. A pending zone
-  request, a loaded set and a pending or running write-back are dropped.
-  ERRORS and SECTORS are cleared. The AXI register file keeps its contents. An
-  AXI access to the set window that is waiting for the core when the core
-  enters reset completes with SLVERR and no effect. The AXI port accepts no
-  new address or data while the core is in reset. The through bus is not
-  affected.
+  reset appears after it. In the cycle in which the core enters reset,
+  ``dec_*`` still carry the decision due then. They are 0 from the next cycle.
+  Samples on the pins while the core is in reset are not accepted, and after
+  the reset only a new ``smp_start`` opens a sector, so the remainder of an
+  interrupted sector is ignored. The first sample that can open a sector is
+  the one on the pins in the first cycle out of reset, which is cycle 0 of the
+  block counter. The tiles' sets return to their reset contents, the active
+  zone to 0 and the active-set valid flag to 0. A pending zone request, a
+  loaded set and a pending or running write-back are dropped. ERRORS and
+  SECTORS are cleared. The AXI register file keeps its contents. An AXI access
+  to the set window that is waiting for the core when the core enters reset
+  completes with SLVERR and no effect. The AXI port accepts no new address or
+  data while the core is in reset. The through bus is not affected.
 
 AXI reset alone (``axi_rst_n``)
   The AXI port drops any transfer under way and gives no response for it, and
@@ -144,22 +144,31 @@ AXI reset alone (``axi_rst_n``)
   reset. TARGET returns to its reset value, which the detector uses from the
   next sector start. The staging and snapshot registers of the set window
   clear. A set-window write that had reached the core is completed by the core.
-  The detector, the set engine, the active zone and the through bus are not
-  affected. The port accepts a transfer again from the first cycle out of
-  reset.
+  A set-window read that had reached the core is finished by the core. Its
+  data reaches neither a response nor the snapshot, and the port takes no
+  set-window transfer until then. A set-window write still in the core holds
+  back set-window transfers in the same way. While the port holds back a
+  set-window write, it takes no read either. The detector, the set engine, the
+  active zone and the through bus are not affected. The port makes its first
+  choice of a transfer at the edge that ends the first cycle out of reset.
 
 AXI4-Lite
 ---------
 
-The slave serves one transfer at a time. A write is taken when both
+The slave serves one transfer at a time. A write is requested when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read when
-``s_axi_arvalid`` is high. When both are waiting in the same cycle, the write is
-taken first and the read is served after it, so a read of TARGET returns the
-written value and a read of any other register returns its state after the
-write. Accesses to registers take
-a fixed number of cycles; accesses to the set window wait while the set engine
-shifts. An address that maps to nothing reads 0 and answers SLVERR, and a write
-to it has no effect and answers SLVERR. ``s_axi_wstrb`` is ignored.
+``s_axi_arvalid`` is high. The idle port chooses at an ``axi_clk`` edge among
+the requests valid then, a complete write before a read, and takes the chosen
+one at the next edge, which is the transfer's handshake edge. A write whose
+address or data arrives after the choice waits for the read. The port makes no
+choice at the edge at which it takes a response, so a request that waited
+through the response is chosen one edge later. A read that follows a write
+returns TARGET as written and any other register in its state after the write.
+
+A register access is answered in the ``axi_clk`` cycle that starts at its
+handshake edge. An address that maps to nothing reads 0 and answers SLVERR,
+and a write to it has no effect and answers SLVERR. ``s_axi_wstrb`` is
+ignored.
 
 Registers
 ~~~~~~~~~
@@ -221,6 +230,10 @@ core-domain state and are reset by ``rst_n``, so an AXI reset alone leaves
 them as they are. A write to a read-only register answers OKAY and has no
 effect.
 
+A write of TARGET, ZONE, CMD or ERRORS acts in the ``clk`` cycle that starts at
+its handshake edge. A read of ZONE, STATUS, ERRORS or SECTORS returns their
+state in the ``clk`` cycle that ends at its handshake edge.
+
 The tap levels of a sector come from the value that TARGET holds in the cycle
 in which the start sample is on the pins.
 
@@ -231,7 +244,7 @@ bits    meaning
 ======  =====================================================
 2:0     active zone
 4       active-set valid flag
-10:8    last requested zone
+10:8    zone of the last ZONE write, acted on or ignored
 12      a request is waiting for the engine
 13      a loaded set is waiting for a sector start
 14      a write-back is pending or running
@@ -239,19 +252,23 @@ bits    meaning
 
 STATUS:
 
-======  ================================================================
+======  ======================================================================
 bits    meaning
-======  ================================================================
-0       core in reset (the port accepts no transfer during a core reset,
-        so only a read accepted just before the reset can show it)
-1       a sector is open
-2       no sector in flight (no sector open, last step 24 or more
-        cycles ago)
-3       set engine busy (loading, waiting, writing back or copying)
-======  ================================================================
+======  ======================================================================
+0       reads 0 (STATUS is sampled at the read's handshake, and the port
+        accepts no transfer during a core reset)
+1       a sector is open (its start, and not its end, was on the pins by the
+        cycle that starts three cycles before the handshake edge)
+2       no sector in flight (no step on the pins in the 22 cycles that start
+        from 24 to 3 cycles before the handshake edge)
+3       set engine busy (a request waiting, a load, a loaded set waiting, the
+        quiet cycles after a swap, a write-back pending or running, or a copy)
+======  ======================================================================
 
-The counters in ERRORS saturate at 255. They live in the core domain; an
-event in the cycle in which a write clears them is lost.
+The counters in ERRORS saturate at 255. A write to ERRORS clears the counts of
+the events on the pins before its handshake edge and of the commands refused
+before it. Events on the pins from the cycle that starts at that edge are
+counted.
 
 Set window
 ~~~~~~~~~~
@@ -259,19 +276,22 @@ Set window
 Entry ``i = 64 set + 4 state + j`` (branch ``4 state + j`` of set ``set``)
 is at byte offset ``0x1000 + 8 i``. The word at ``+0`` holds entry bits 31:0
 and the word at ``+4`` holds bits 33:32 in [1:0]. The entry layout is that of
-``doc/plan.rst`` (``p1`` in 9:0, ``p2`` in 19:10, ``w`` in 27:20, ``lam`` in
-33:28). The top maps the entry to SRAM ``lo`` or ``hi`` and to its chain
-position.
+*Ashfall-NPML design plan* (``p1`` in 9:0, ``p2`` in 19:10, ``w`` in 27:20,
+``lam`` in 33:28). The top maps the entry to SRAM ``lo`` or ``hi`` and to its
+chain position.
 
 * A read of ``+0`` reads the SRAM entry, returns bits 31:0 and keeps bits 33:32
   in the snapshot register.
-* A read of ``+4`` returns the snapshot register, whatever entry it came from,
-  with no SRAM access.
-* A write of ``+0`` puts the data into the staging register, with no SRAM
-  access.
+* A read of ``+4`` returns the snapshot register, whatever entry it came from.
+* A write of ``+0`` puts the data into the staging register.
 * A write of ``+4`` writes ``{wdata[1:0], staging}`` into the entry.
 
-So a 34-bit entry is never torn by a write-back between the two words. Only a
+So a 34-bit entry is never torn by a write-back between the two words. Only
+``+0`` reads and ``+4`` writes go to the core and wait for a shift; ``+0``
+writes and ``+4`` reads are answered as register accesses. After an AXI
+reset, any set-window access can also wait for an earlier one (see Resets).
+With the set engine idle, a ``+4`` write is answered two ``axi_clk`` cycles
+later than a register access, and a ``+0`` read three cycles later. Only a
 write of ``+4`` is a write to a set for the rules of the set engine below. The
 core keeps its own copy of the entry number and the 34-bit data from the moment
 the request reaches it.
@@ -280,21 +300,24 @@ Set engine
 ----------
 
 The engine loads sets into the tiles' shadows, swaps them in at a sector start
-and writes sets back. It owns both set SRAMs while it shifts (about 40 cycles a
-set) and AXI accesses to the set window wait meanwhile.
+and writes sets back. A set moves in 32 shifts, and the engine owns both set
+SRAMs while it loads or writes back a set.
 
 Normal zone switch: firmware writes ZONE with zone ``z``. The engine loads set
-``z`` into the shadows. At the next sector start that finds the load complete,
-set ``z`` becomes active and the active-set valid flag is set. If the old
-active set was valid, it is written back to its zone, starting 24 cycles after
-the start sample was on the pins. Updates of steps in flight at the swap go to
-the old set before it is written. After every swap, written back or not, the
-engine leaves the shadow banks alone for those 24 cycles, because the old
-sector's updates land there until then.
+``z`` into the shadows. With the engine otherwise idle, the set is loaded
+(ZONE bit 13) from the cycle that starts 37 cycles after the write's handshake
+edge. At the next sector start that finds the load complete, set ``z`` becomes
+active and the active-set valid flag is set. If the old active set was valid,
+it is written back to its zone. The write-back shifts for 32 cycles from the
+cycle that starts 24 cycles after the start sample was on the pins. Updates of
+steps in flight at the swap go to the old set before it is written. After every
+swap, written back or not, the engine leaves the shadow banks alone for those
+24 cycles, because the old sector's updates land there until then.
 
 Write-back command: CMD[0] copies the active sets into the shadows in one
-cycle and writes them back to the active zone. The active sets stay in use, so
-a sector may start at any time during the command.
+cycle and writes them back to the active zone, shifting for 32 cycles from the
+second cycle after its handshake edge. The active sets stay in use, so a sector
+may start at any time during the command.
 
 Meetings of requests, sectors and AXI accesses:
 
@@ -317,18 +340,27 @@ Meetings of requests, sectors and AXI accesses:
    * - ZONE write while a write-back is pending or running
      - the request waits; the write-back runs first
    * - ZONE write while a load runs
-     - the request waits; when the load ends it is handled as a request with a set loaded
+     - the request waits and is handled as a request with a set loaded in the first cycle after
+       the load's last shift, or after a set access that waits with it; no sector start swaps in
+       the loaded set while the request waits
+   * - load ends with a request and a write to the loaded set waiting
+     - the write lands, then the requested zone is loaded; the loaded set is not swapped in
    * - ZONE write within 24 cycles of a swap
      - the request waits until the 24 cycles end
-   * - ZONE write or AXI write in the cycle of a swapping sector start
-     - the swap comes first; the request or write is handled after it
+   * - ZONE write, or ``+4`` write to the loaded set, around a sector start with a set loaded
+       and waiting
+     - with the start sample on the pins in cycle ``p``, one whose handshake edge is ``p`` or
+       earlier is handled first and the set is not swapped in; from handshake edge ``p + 1`` on,
+       the swap comes first and the request or write is handled after it
    * - sector start while a load is running
      - no swap; the sector uses the active set, and the swap waits for the next start
    * - sector start with the flag clear
      - swap; nothing is written back
    * - sector start during a write-back command
      - the sector uses the active sets, which the command does not change
-   * - CMD[0] with a sector in flight, the flag clear, the engine busy, a request waiting or a set loaded
+   * - CMD[0] with a sector in flight (a step on the pins in a cycle that starts 2 to 23 cycles
+       before its handshake edge), the flag clear, or the set engine busy (STATUS bit 3) or
+       reading an entry
      - refused; ERRORS.refused counts it
    * - AXI write to the active zone's set
      - the active-set valid flag clears, so the set will not be written back over the new data
@@ -336,8 +368,10 @@ Meetings of requests, sectors and AXI accesses:
      - the write-back is cancelled
    * - AXI write to a set that is loaded and waiting
      - the load is repeated, so the swap uses the new data
-   * - AXI access while the engine shifts
-     - waits until the shift ends
+   * - ``+0`` read or ``+4`` write while the engine loads or writes back a set
+     - waits, and is served in the first cycle after the last shift, ahead of a waiting
+       request; a sector start in that cycle swaps first, unless a request or a write to the
+       loaded set waits
    * - AXI read during the pending delay of a write-back
      - served at once, from the SRAM as it stands
    * - core reset

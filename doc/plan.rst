@@ -371,17 +371,17 @@ Set load and write-back
 Two 256x34 single-port SRAMs, ``lo`` and ``hi``, hold the chains' 32 branches
 of all eight sets. A set moves in 32 shifts. A zone switch loads the new set into
 the shadows, swaps shadow and active at the next sector start, and then writes
-the old adapted set back from the shadows, 24 cycles after the swap so that every
-update in flight has landed. An active-set valid flag, cleared by core reset and
-by an AXI write to the active zone's set, and set when a loaded set is swapped
-in, gates every write-back, so reset contents and stale sets are never written.
-The write-back command copies the active sets into the shadows and writes them
-back while the active sets stay in use. The engine has the SRAMs while it
-shifts, and AXI accesses to the set window wait. Set words are 34 bits, so an
-AXI read of the low word snapshots the whole entry and an AXI write of the high
-word commits it with the staged low word. ``doc/interface.rst`` gives the
-outcome of every meeting of a switch request, a write-back, a sector start and
-an AXI access.
+the old adapted set back from the shadows, starting 24 cycles after the start
+sample so that every update in flight has landed. An active-set valid flag,
+cleared by core reset and by an AXI write to the active zone's set, and set
+when a loaded set is swapped in, gates every write-back, so reset contents and
+stale sets are never written. The write-back command copies the active sets
+into the shadows and writes them back while the active sets stay in use. The
+engine has the SRAMs while it shifts, and the set-window accesses that reach
+them wait. Set words are 34 bits, so an AXI read of the low word snapshots the
+whole entry and an AXI write of the high word commits it with the staged low
+word. ``doc/interface.rst`` gives the outcome of every meeting of a switch
+request, a write-back, a sector start and an AXI access.
 
 Control
 ~~~~~~~
