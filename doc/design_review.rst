@@ -11,7 +11,7 @@ rule. That change had another reading of the same kind, which added V1 to V7,
 and so did the compact outline of release 1.1, which added C1 to C4, and
 the spare cells and hand-off views of release 1.2, which added D1 to D4.
 The table keeps each fault with its failing case, the fix now in
-``doc/plan.rst`` and ``doc/interface.rst``, and the bench run or flow run that
+*Ashfall-NPML design plan* and *Ashfall-NPML interface*, and the bench run or flow run that
 covers it. The status of each covering test is in the README.
 
 Severity is S (serious: wrong results or a missed target) or M (minor).

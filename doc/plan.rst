@@ -17,7 +17,7 @@ partial-response target of *Coding and Signal Processing for High Density
 Granular Magnetic Recording Systems*, Section 2.3.2 (Generalized Partial
 Response Equalizer). The NumPy model in ``model/`` is the bit-exact reference
 for everything in this document. The ports and registers are specified in
-``doc/interface.rst``.
+*Ashfall-NPML interface*.
 
 Trellis
 -------
@@ -200,7 +200,7 @@ sector is open, and every cycle from then on is a step until the step that
 carries ``smp_end``. Inside a sector ``smp_valid`` must stay high. A cycle with
 it low still counts as a step with the samples on the pins, and is counted as a
 protocol error. The rules for markers in the wrong place are in
-``doc/interface.rst``.
+*Ashfall-NPML interface*.
 
 A sector is at least 256 steps long. Sectors may follow each other with no gap.
 
@@ -362,7 +362,7 @@ least 256 steps long, so a block holds at most one of each.
 Decoded bits come out in reverse and pass one 256 x 2-bit buffer that is read and
 then written at the same address each cycle, with the address direction
 alternating each block. The latency from the pins to ``dec_*`` is the same for
-every step and is given in ``doc/interface.rst``. The testbench asserts that no
+every step and is given in *Ashfall-NPML interface*. The testbench asserts that no
 bank ever sees two accesses in one cycle.
 
 Set load and write-back
@@ -380,7 +380,7 @@ into the shadows and writes them back while the active sets stay in use. The
 engine has the SRAMs while it shifts, and the set-window accesses that reach
 them wait. Set words are 34 bits, so an AXI read of the low word snapshots the
 whole entry and an AXI write of the high word commits it with the staged low
-word. ``doc/interface.rst`` gives the outcome of every meeting of a switch
+word. *Ashfall-NPML interface* gives the outcome of every meeting of a switch
 request, a write-back, a sector start and an AXI access.
 
 Control

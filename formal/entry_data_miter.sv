@@ -88,7 +88,7 @@ module entry_data_miter (
   logic [7:0]  o_tap_h1, o_tap_h2;
   logic        o_zone_pulse, o_writeback_pulse, o_clear_pulse;
   logic [2:0]  o_zone_value;
-  logic        o_read_pulse, o_write_pulse, o_access_done, o_write_waiting;
+  logic        o_read_pulse, o_write_pulse, o_access_done, o_access_waiting;
   logic [8:0]  o_entry;
   logic [33:0] o_entry_data, o_read_data;
   logic [31:0] o_zone_status;
@@ -127,7 +127,7 @@ module entry_data_miter (
     .entry           (o_entry),
     .entry_data      (o_entry_data),
     .access_done     (o_access_done),
-    .write_waiting   (o_write_waiting),
+    .access_waiting  (o_access_waiting),
     .read_data       (o_read_data),
     .zone_status     (o_zone_status),
     .sector_open     (sector_open),
@@ -150,7 +150,7 @@ module entry_data_miter (
     .entry           (o_entry),
     .entry_data      (o_entry_data),
     .access_done     (o_access_done),
-    .write_waiting   (o_write_waiting),
+    .access_waiting  (o_access_waiting),
     .read_data       (o_read_data),
     .swap_ready      (o_swap_ready),
     .refused         (o_refused),
@@ -172,7 +172,7 @@ module entry_data_miter (
   logic [7:0]  m_tap_h1, m_tap_h2;
   logic        m_zone_pulse, m_writeback_pulse, m_clear_pulse;
   logic [2:0]  m_zone_value;
-  logic        m_read_pulse, m_write_pulse, m_access_done, m_write_waiting;
+  logic        m_read_pulse, m_write_pulse, m_access_done, m_access_waiting;
   logic [8:0]  m_entry;
   logic [33:0] m_entry_data, m_read_data;
   logic [31:0] m_zone_status;
@@ -211,7 +211,7 @@ module entry_data_miter (
     .entry           (m_entry),
     .entry_data      (m_entry_data),
     .access_done     (m_access_done),
-    .write_waiting   (m_write_waiting),
+    .access_waiting  (m_access_waiting),
     .read_data       (m_read_data),
     .zone_status     (m_zone_status),
     .sector_open     (sector_open),
@@ -234,7 +234,7 @@ module entry_data_miter (
     .entry           (m_entry),
     .entry_data      (m_entry_data),
     .access_done     (m_access_done),
-    .write_waiting   (m_write_waiting),
+    .access_waiting  (m_access_waiting),
     .read_data       (m_read_data),
     .swap_ready      (m_swap_ready),
     .refused         (m_refused),
