@@ -1820,6 +1820,363 @@ module ashfall_tb;
     watch_response = 1'b0;
   endtask
 
+  // Zone 6 active with its flag set, zones 6 and 7 freshly written, the
+  // engine idle and no sector open.
+  task automatic activate_zone_six(string what);
+    longint first;
+    core_reset_pulse(12);
+    fill_marked_zone(6);
+    write_zone(6);
+    fill_marked_zone(7);
+    write_zone(7);
+    axi_write(REG_ZONE, 32'd6);
+    wait_loaded(6, what);
+    first = edge_count + 20;
+    play_random_sector(first, 256, 1'b1);
+    wait_engine_idle(what);
+    expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_0616, {what, ", zone 6 active"});
+  endtask
+
+  // Cycle 0 is the handshake of the ZONE write of 7. The ZONE write of 0 is
+  // taken while set 7 loads and the start is on the pins in cycle offset.
+  task automatic start_beside_request(int offset);
+    string       what;
+    logic [31:0] value;
+    longint      zero;
+    longint      first;
+    longint      second;
+    longint      taken;
+
+    what = $sformatf("request waiting, start in cycle %0d", offset);
+    activate_zone_six(what);
+
+    // load of zone 7, request for zone 0 behind it
+    axi_write(REG_ZONE, 32'd7);
+    zero = last_aw_edge + 2;
+    first = zero + offset;
+    fork
+      play_random_sector(first, 256, 1'b1);
+    join_none
+    axi_write(REG_ZONE, 32'd0);
+    taken = last_aw_edge + 2 - zero;
+    if (taken > 12)
+      error($sformatf("%s: ZONE write of 0 taken in cycle %0d, not during the load", what, taken));
+
+    // zone 6 keeps the sector, zone 0 loads over set 7
+    wait_edge(zero + 72);
+    read_zone_register(value);
+    note($sformatf("%s: ZONE 0x%08x after cycle 72", what, value));
+    if ((value & 32'h0000_5717) !== 32'h0000_0016)
+      error($sformatf("%s: ZONE reads 0x%08x, expected zone 6 active with its flag, zone 0 requested, no request waiting, no write-back",
+                      what, value));
+    wait_loaded(0, what);
+    expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_2016, {what, ", zone 0 loaded"});
+
+    // next start swaps zone 0 in and writes zone 6 back
+    second = first + 300;
+    if (second < edge_count + 20)
+      second = edge_count + 20;
+    play_random_sector(second, 256, 1'b1);
+    wait_engine_idle(what);
+    expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_0010, {what, ", zone 0 swapped in"});
+    check_zone_exact(7, {what, ", zone 7 never active"});
+    check_zone_adapted(6, {what, ", zone 6 written back"});
+  endtask
+
+  // Cycle 0 is the handshake of the ZONE write of 7. The +4 write of entry
+  // 469 (set 7, branch 21) is taken while set 7 loads and the start is on
+  // the pins in cycle offset.
+  task automatic start_beside_set_write(int offset);
+    string       what;
+    int          index;
+    logic [33:0] written;
+    logic [31:0] value;
+    longint      zero;
+    longint      first;
+    longint      second;
+    longint      taken;
+
+    what = $sformatf("set write waiting, start in cycle %0d", offset);
+    index = 7 * 64 + 21;
+    activate_zone_six(what);
+    do
+      written = marked_entry();
+    while (written === bench_sets[index]);
+    axi_write(set_address(index), written[31:0]);
+
+    // load of zone 7, +4 write of the entry behind it
+    axi_write(REG_ZONE, 32'd7);
+    zero = last_aw_edge + 2;
+    first = zero + offset;
+    fork
+      play_random_sector(first, 256, 1'b1);
+    join_none
+    axi_write(set_address(index) + 13'd4, {30'b0, written[33:32]});
+    taken = last_aw_edge + 2 - zero;
+    if (taken > 12)
+      error($sformatf("%s: +4 write of entry %0d taken in cycle %0d, not during the load", what, index, taken));
+    bench_sets[index] = written;
+
+    // either zone 6 keeps the sector or set 7 goes in with the flag set
+    wait_edge(zero + 72);
+    read_zone_register(value);
+    note($sformatf("%s: ZONE 0x%08x after cycle 72", what, value));
+    if ((value & 32'h0000_0017) !== 32'h0000_0016 && (value & 32'h0000_0017) !== 32'h0000_0017)
+      error($sformatf("%s: ZONE reads 0x%08x, expected zone 6 kept or set 7 swapped in, flag set", what, value));
+    wait_edge(first + 256 + 8);
+    if (value[2:0] == 3'd6) begin
+      wait_loaded(7, what);
+      expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_2716, {what, ", zone 7 loaded again"});
+      second = edge_count + 20;
+      play_random_sector(second, 256, 1'b1);
+    end
+
+    // The command is refused while a sector is in flight, so the last step
+    // has to be 24 cycles old first.
+    wait_cycles(40);
+    wait_engine_idle(what);
+    expect_register(REG_ZONE, 32'h0000_0017, 32'h0000_0017, {what, ", set 7 active"});
+    write_back({what, ", write-back of set 7"});
+    expect_register(REG_ERRORS, 32'hFF00_0000, 32'h0, {what, ", write-back refused"});
+    check_zone_adapted(7, {what, ", set 7 written back"});
+  endtask
+
+  task automatic test_start_at_load_end();
+    for (int zone = 0; zone < 8; zone++) begin
+      fill_marked_zone(zone);
+      write_zone(zone);
+    end
+
+    // starts around the end of the load
+    for (int offset = 30; offset <= 42; offset++)
+      start_beside_request(offset);
+    for (int offset = 30; offset <= 42; offset++)
+      start_beside_set_write(offset);
+  endtask
+
+  // entries read over the AXI reset
+  localparam logic [33:0] READ_ENTRY_VALUE = 34'h2_B8A5_1F87;
+  localparam logic [33:0] LATER_ENTRY_VALUE = 34'h0_D9BC_6159;
+  localparam int          READ_ENTRY = 9;
+  localparam int          LATER_ENTRY = 7 * 64 + 30;
+
+  // Offers a set-window read or write from the cycle that starts at
+  // present_edge and waits for its response. The offer may begin in the
+  // second half of an AXI cycle, so the first sample is taken at once. A
+  // response of the other kind, or one before the handshake, belongs to no
+  // transfer of this master.
+  task automatic window_access_from(input longint present_edge, input bit is_write,
+                                    input logic [12:0] address, input logic [31:0] wdata,
+                                    output logic [31:0] rdata, output logic [1:0] response,
+                                    output longint taken_edge);
+    bit address_done;
+    bit data_done;
+    bit answered;
+    int cycles;
+    address_done = 1'b0;
+    data_done = !is_write;
+    answered = 1'b0;
+    cycles = 0;
+    rdata = '0;
+    response = 2'b11;
+    taken_edge = -1;
+    while (read_busy || write_busy)
+      @(negedge clk);
+    read_busy = 1'b1;
+    write_busy = 1'b1;
+    if (edge_count > present_edge)
+      error($sformatf("access of 0x%04x due in edge %0d offered late", address, present_edge));
+    wait_edge(present_edge);
+    if (is_write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = wdata;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    if (axi_clk)
+      axi_sample_point();
+    while (!answered) begin
+      if (s_axi_rvalid && (is_write || !address_done))
+        error($sformatf("read response 0x%08x/%b while the access of 0x%04x was %s",
+                        s_axi_rdata, s_axi_rresp, address, address_done ? "under way" : "offered"));
+      if (s_axi_bvalid && (!is_write || !(address_done && data_done)))
+        error($sformatf("write response %b while the access of 0x%04x was %s",
+                        s_axi_bresp, address, address_done ? "under way" : "offered"));
+      if (address_done && data_done && (is_write ? s_axi_bvalid : s_axi_rvalid)) begin
+        answered = 1'b1;
+        response = is_write ? s_axi_bresp : s_axi_rresp;
+        rdata = s_axi_rdata;
+      end else begin
+        if (is_write) begin
+          if (s_axi_awvalid && s_axi_awready)
+            address_done = 1'b1;
+          if (s_axi_wvalid && s_axi_wready)
+            data_done = 1'b1;
+        end else if (s_axi_arvalid && s_axi_arready)
+          address_done = 1'b1;
+        if (address_done && data_done && taken_edge < 0)
+          taken_edge = axi_cycle_edge + 2;
+        cycles++;
+        if (cycles > axi_timeout)
+          abort($sformatf("access of 0x%04x got no response in %0d AXI cycles", address, axi_timeout));
+        axi_drive_point();
+        if (address_done) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+        if (data_done)
+          s_axi_wvalid = 1'b0;
+        axi_sample_point();
+      end
+    end
+    read_busy = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  // Cycle 0 is the handshake of the ZONE write of 4 (or of the write-back
+  // command). The +0 read of READ_ENTRY is taken in cycle 6 and waits
+  // behind the shift, the AXI reset drops it, and an access of LATER_ENTRY
+  // is offered in cycle presented.
+  task automatic dropped_read_point(input int presented, input bit behind_writeback, input bit as_write,
+                                    output longint taken_cycle);
+    string       access_name [2] = '{"+0 read", "+4 write"};
+    string       shift_name [2] = '{"load", "write-back"};
+    string       what;
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [33:0] entry_value;
+    longint      zero;
+    longint      taken;
+    longint      later_taken;
+    bit          address_done;
+    bit          answered;
+
+    what = $sformatf("%s behind a %s, offered in cycle %0d", access_name[as_write],
+                     shift_name[behind_writeback], presented);
+
+    // zone 3 active, nothing loaded
+    axi_write(REG_ZONE, 32'd3);
+    wait_engine_idle(what);
+    expect_register(REG_ZONE, 32'h0000_7717, 32'h0000_0313, {what, ", zone 3 active"});
+    set_write(LATER_ENTRY, LATER_ENTRY_VALUE);
+
+    // shift from cycle 0
+    if (behind_writeback)
+      axi_write(REG_CMD, 32'h1);
+    else
+      axi_write(REG_ZONE, 32'd4);
+    zero = last_aw_edge + 2;
+
+    // read taken behind the shift
+    while (read_busy)
+      @(negedge clk);
+    read_busy = 1'b1;
+    axi_drive_point();
+    s_axi_araddr = set_address(READ_ENTRY);
+    s_axi_arvalid = 1'b1;
+    address_done = 1'b0;
+    answered = 1'b0;
+    taken = -1;
+    while (edge_count < zero + 8) begin
+      axi_sample_point();
+      if (s_axi_rvalid)
+        answered = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) begin
+        address_done = 1'b1;
+        taken = axi_cycle_edge + 2 - zero;
+      end
+      axi_drive_point();
+      if (address_done)
+        s_axi_arvalid = 1'b0;
+    end
+
+    // AXI reset, pin low for four AXI cycles
+    axi_rst_n = 1'b0;
+    s_axi_arvalid = 1'b0;
+    while (!axi_in_reset) begin
+      axi_sample_point();
+      if (s_axi_rvalid)
+        answered = 1'b1;
+    end
+    wait_edge(zero + 16);
+    axi_rst_n = 1'b1;
+    wait_edge(zero + 20);
+    read_busy = 1'b0;
+    if (axi_enter != zero + 12 || axi_in_reset || axi_zero != zero + 20)
+      error($sformatf("bench reset model: AXI reset from edge %0d to %0d, expected %0d to %0d",
+                      axi_enter, axi_zero, zero + 12, zero + 20));
+    if (!address_done)
+      error($sformatf("%s: read of entry %0d not taken before the AXI reset", what, READ_ENTRY));
+    else if (answered)
+      error($sformatf("%s: read of entry %0d taken in cycle %0d was answered before the AXI reset, so it did not wait",
+                      what, READ_ENTRY, taken));
+
+    // access of the later entry
+    if (as_write) begin
+      window_access_from(zero + presented, 1'b1, set_address(LATER_ENTRY) + 13'd4, 32'h3,
+                         value, response, later_taken);
+      if (response !== OKAY)
+        error($sformatf("%s: answered %b", what, response));
+
+      // Another entry is read before this one. A write answered before the
+      // core served it could then land on that entry.
+      set_read(READ_ENTRY, entry_value);
+      if (entry_value !== READ_ENTRY_VALUE)
+        error($sformatf("%s: entry %0d reads 0x%09x, expected 0x%09x", what, READ_ENTRY, entry_value, READ_ENTRY_VALUE));
+      set_read(LATER_ENTRY, entry_value);
+      if (entry_value !== 34'h3_0000_0000)
+        error($sformatf("%s: entry %0d reads 0x%09x after the answer, expected 0x300000000 (staging cleared by the reset)",
+                        what, LATER_ENTRY, entry_value));
+    end else begin
+      window_access_from(zero + presented, 1'b0, set_address(LATER_ENTRY), 32'h0,
+                         value, response, later_taken);
+      if (response !== OKAY || value !== LATER_ENTRY_VALUE[31:0])
+        error($sformatf("%s: read of entry %0d taken in cycle %0d gave 0x%08x/%b, expected 0x%08x/%b",
+                        what, LATER_ENTRY, later_taken - zero, value, response, LATER_ENTRY_VALUE[31:0], OKAY));
+      axi_read(set_address(LATER_ENTRY) + 13'd4, value);
+      if (value !== {30'b0, LATER_ENTRY_VALUE[33:32]})
+        error($sformatf("%s: snapshot reads 0x%08x, expected 0x%08x", what, value, {30'b0, LATER_ENTRY_VALUE[33:32]}));
+      set_read(READ_ENTRY, entry_value);
+      if (entry_value !== READ_ENTRY_VALUE)
+        error($sformatf("%s: entry %0d reads 0x%09x, expected 0x%09x", what, READ_ENTRY, entry_value, READ_ENTRY_VALUE));
+    end
+    expect_register(REG_ERRORS, 32'hFF00_0000, 32'h0, {what, ", write-back refused"});
+    taken_cycle = later_taken - zero;
+  endtask
+
+  task automatic test_axi_reset_window_read();
+    string  variant_name [3] = '{"+0 read behind a load", "+0 read behind a write-back", "+4 write behind a load"};
+    longint first;
+    longint taken;
+    longint earliest;
+    longint latest;
+
+    // zone 3 active with its flag set
+    set_write(READ_ENTRY, READ_ENTRY_VALUE);
+    set_write(LATER_ENTRY, LATER_ENTRY_VALUE);
+    axi_write(REG_ZONE, 32'd3);
+    wait_loaded(3, "zone 3");
+    first = edge_count + 20;
+    play_random_sector(first, 256, 1'b1);
+    wait_cycles(40);
+
+    // offers from the end of the reset to well after the shift
+    for (int variant = 0; variant < 3; variant++) begin
+      earliest = -1;
+      latest = -1;
+      for (int presented = 20; presented <= 80; presented++) begin
+        dropped_read_point(presented, variant == 1, variant == 2, taken);
+        if (earliest < 0)
+          earliest = taken;
+        latest = taken;
+      end
+      note($sformatf("%s: offers in cycles 20 to 80 taken in cycles %0d to %0d", variant_name[variant], earliest, latest));
+    end
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1854,6 +2211,8 @@ module ashfall_tb;
       "axi_collide":             test_axi_collide();
       "axi_reset_set_write":     test_axi_reset_set_write();
       "axi_reset_dropped_write": test_axi_reset_dropped_write();
+      "start_at_load_end":       test_start_at_load_end();
+      "axi_reset_window_read":   test_axi_reset_window_read();
       default:                   abort($sformatf("unknown test %s", test_name));
     endcase
 
