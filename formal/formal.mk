@@ -18,7 +18,7 @@ formal_run = $(PYTHON) formal/mutate.py $(1) --out $(FORMAL_DIR)/src/$(1) > /dev
   echo "$(1) $(3): $${result:-no status} (expected $(4)), $(FORMAL_DIR)/$(1)_$(3).log"; \
   [ "$$result" = "$(4)" ]
 
-# Mutants 96 and 97 under the interface's reset and AXI rules, and mutant 103
+# Mutants 97 and 98 under the interface's reset and AXI rules, and mutant 103
 # at the tile ports in the cycles that carry a step, each with a cover task.
 # steps_top repeats the tile proof with the tiles' reset timing in the top,
 # and the consumer proof adds the top's half of mutant 103: the tile outputs
@@ -50,7 +50,7 @@ mutant-proofs-broken:
 	( $(call formal_run,adapt-en-late,consumer,consumer_broken,FAIL,$(FORMAL_TIMEOUT)) ) || status=1; \
 	exit $$status
 
-# Mutants 96 and 97 with both resets at the start only.
+# Mutants 97 and 98 with both resets at the start only.
 mutant-proof-start:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \

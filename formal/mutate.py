@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Mutations as source edits: file, module name of the copy, then text and
 # replacement pairs, each of which must match exactly once. The sign-off draw
-# numbers entry-data-other-states and entry-data-no-handshake 96 and 97 at
+# numbers entry-data-other-states and entry-data-no-handshake 97 and 98 at
 # the top, and stage13-open and swap-stuck 103 and 102 at the tile. Each edit
 # changes only the logic that the drawn mutant changes.
 # entry-data-hold is not in the draw and serves as a mutant that the bench
