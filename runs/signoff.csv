@@ -41,15 +41,15 @@ npml_tile,synth_cells,22433
 npml_tile,timed_endpoints,8510
 npml_tile,wire_length_um,89981.1
 npml_tile-compact,bench_bits_per_cycle,2
-npml_tile-compact,cell_area_um2,3395.3
+npml_tile-compact,cell_area_um2,3395.57
 npml_tile-compact,core_area_um2,5073.84
 npml_tile-compact,die_area_um2,5388.77
 npml_tile-compact,excepted_endpoints,0
 npml_tile-compact,exceptions,2
-npml_tile-compact,hold_slack_ns,0.006592
+npml_tile-compact,hold_slack_ns,0.006682
 npml_tile-compact,period_ns,1.25
-npml_tile-compact,power_mw,3.64023
-npml_tile-compact,setup_slack_ns,0.016919
+npml_tile-compact,power_mw,3.63765
+npml_tile-compact,setup_slack_ns,0.016801
 npml_tile-compact,synth_cells,22433
 npml_tile-compact,timed_endpoints,8510
-npml_tile-compact,wire_length_um,91611.6
+npml_tile-compact,wire_length_um,91649.5
