@@ -68,9 +68,7 @@
       "+test=axi_reset",
       "+test=axi_collide",
       "+test=axi_reset_set_write",
-      "+test=axi_reset_dropped_write",
-      "+test=start_at_load_end",
-      "+test=axi_reset_window_read"
+      "+test=axi_reset_dropped_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2205,11 +2205,18 @@ module ashfall_tb;
       "backtoback":              run_case("backtoback");
       "extremes":                test_extremes();
       "markers":                 test_markers();
-      "zones":                   test_zones();
+      "zones": begin
+        test_zones();
+        test_start_at_load_end();
+      end
       "core_reset":              test_core_reset();
       "axi_reset":               test_axi_reset();
       "axi_collide":             test_axi_collide();
-      "axi_reset_set_write":     test_axi_reset_set_write();
+      "axi_reset_set_write": begin
+        test_axi_reset_set_write();
+        core_reset_pulse(12);
+        test_axi_reset_window_read();
+      end
       "axi_reset_dropped_write": test_axi_reset_dropped_write();
       "start_at_load_end":       test_start_at_load_end();
       "axi_reset_window_read":   test_axi_reset_window_read();
