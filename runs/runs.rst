@@ -8,8 +8,11 @@ command compares later runs with it.
 RTL freeze
 ----------
 
-The RTL is frozen at its state of commit ``cafccf2`` (the last commit that
-touched ``rtl/``). The runs of the first full pass called for no RTL change:
+The RTL was frozen at its state of commit ``cafccf2``. Since then it has
+changed only for failing bench runs, each named in its commit: ``fe4ce09``
+and ``0a76681`` (``axi_reset_set_write``, ``axi_reset_dropped_write``) and
+``fbdc09b`` (``start_at_load_end``, ``axi_reset_window_read``), the last
+commit that touched ``rtl/``. The runs of the first full pass called for no RTL change:
 the loop miss of top-route-3 came from the tile's timing views and the top's
 clock tree, and the review cases S1 to S5 held on the design as it stands.
 Line and branch coverage is 100% and 100% in the tile and 98.6% and 97.2% at
@@ -457,3 +460,25 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 2,792
      - ``compact-4.rst``; IR 1.706% VSS; before round six 27 groups pass (slews fail); after it hold fails
+   * - tile-compact-5
+     - 92ee94d, sign-off 9388dcb
+     - npml_tile
+     - fresh checkout: as tile-compact-4, views equal to its own
+     - +16.8 (sign-off)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,396
+     - ``compact-5.rst``; SIGNOFF PASS with ``--record``; ``--release`` passes at 83ccc0c
+   * - compact-5
+     - 9388dcb, sign-off 83ccc0c
+     - ashfall_npml
+     - fresh checkout, on tile-compact-5: RTL of fbdc09b (set engine and AXI port repairs), H-tree feeder repeater built with the tree, six ECO rounds and SLVT stage
+     - +35.4 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 2,751
+     - ``compact-5.rst``; SIGNOFF PASS with ``--record``, 30 groups; ``--release`` passes at a4669b7; flat loop +53.4 ps; round six found nothing

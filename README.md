@@ -9,146 +9,135 @@ its four branches' predictor sets and its one-cycle add-compare-select. The top
 write-back over two SRAMs, an AXI4-Lite register file and a 256-bit through bus.
 It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
-![Finished top level, compact outline](runs/img/ashfall_npml_compact2.png)
+![Finished top level, compact-5](runs/img/ashfall_npml_compact5.png)
 
-*The finished top of release 1.1 (398.25 x 318.60 um, M6 and M7 shown): the
-4 x 4 array of 82.08 x 64.80 um tiles, the set SRAMs stacked at the west core
-edge and the decision SRAMs at the east. Run compact-2 after its four ECO
-rounds and SLVT stage. Release 1.0's top (438.75 x 351.0 um) is in
-`runs/img/ashfall_npml_final9.png`.*
+*The finished top of compact-5, main's build (403.22 x 322.65 um, M6 and M7
+shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the set SRAMs stacked at
+the west core edge and the decision SRAMs at the east. Release 1.1's top is
+in `runs/img/ashfall_npml_compact2.png`.*
 
-**Release 1.1 is commit `ac21ca0`.** It is release 1.0's RTL in the compact
-outline: a 398.25 x 318.60 um die (126,882 um2, 17.6% less than release
-1.0's 154,001 um2) on tiles of 82.08 x 64.80 um, within the top's outline
-goal of 132,100 um2. A fresh clone on an empty folder built every stage with
-`make -k -j2 signoff` at `c56a3d3`, and was moved to `ac21ca0` once the
-top's views of that build were committed, which changes no stage input.
-There `make -k -j2 signoff SIGNOFF_FLAGS=--record` found every stage up to
-date, gave SIGNOFF PASS at both levels (the top 29 groups, the tile 27, each
-with its figures recorded) and passed every own check, and
-`signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both
-levels (the tile 28 groups, the top 30). From the first start of the make
-to the last verdict took 4 h 9 min on this machine. The release record,
-`runs/release-1.1.rst`, gives the
-verdicts, figures, wall times, a comparison with release 1.0 and the SHA-256
-sums of the GDS, netlist and SPEF of both levels; `runs/compact.rst` has the
-runs that chose the outline.
+**Main is signed off at both levels.** Its build, compact-5 (`runs/compact-5.rst`),
+was made from synthesis at both levels in a fresh checkout with `build/` on an
+empty folder: the tile at `92ee94d`, then `make -k -j2 signoff
+SIGNOFF_FLAGS=--record` at `9388dcb`. No stage input has changed since.
+The tile gave SIGNOFF PASS there (28 groups, figures recorded). The top's
+run failed only a pending row of compact-4's hold misses that matched no miss
+any more. With the row removed, `signoff run signoff/ashfall_npml.toml
+--record` gave SIGNOFF PASS at `83ccc0c` (30 groups, figures recorded), and
+every own check passed in that make. `signoff run signoff/LEVEL.toml
+--release` then gave SIGNOFF PASS at both levels, the tile at `83ccc0c` (29
+groups) and the top at `a4669b7` (31 groups), whose only change is the top's
+recorded figures. The figures below come from compact-5 unless a row names
+another run.
+
+Main carries release 1.2's physical design: spare cells in the base layers of
+both levels (20 clusters of 13 cells in a tile, 25 at the top), a tile of
+83.16 x 64.80 um (5,388.8 um2), a die of 403.22 x 322.65 um (130,098 um2),
+tile timing views read at each tile's own transitions with an output's last
+buffer at its port, M8 straps at 5.4 um, an H-tree with a repeater between
+its feeder and root, and fifth and sixth ECO rounds at the top. Its RTL is
+that of `fbdc09b`: release 1.0's RTL with two repairs of the set engine and
+the AXI port. A sector start in the cycle in which a load ends no longer
+swaps in a set that a waiting request or set write replaces, and a set-window
+read left in the core by an AXI reset no longer answers the next set-window
+access. No release has been named since release 1.1, and no release record
+was written for main.
+
+**Release 1.1 is commit `ac21ca0`** (`runs/release-1.1.rst`): release 1.0's
+RTL in the compact outline, a 398.25 x 318.60 um die (126,882 um2) on tiles
+of 82.08 x 64.80 um, signed off at both levels from a fresh clone and under
+the release bars.
 
 **Release 1.0 is commit `5507cb1`** (`runs/release-1.0.rst`): the same RTL in
 square tiles of 73.44 x 72.36 um and a 438.75 x 351.0 um die, whose area
-misses the top's present outline goal of 132,100 um2. Main no longer builds
-that outline. Release 1.0 is rebuilt exactly from its own commit (see Use),
-and its figures in `runs/signoff.csv` stand under its own names
-(`npml_tile`, `ashfall_npml`).
+misses the top's present outline goal of 132,100 um2. Each release is rebuilt
+from its own commit with the Use of its own README, and its figures in
+`runs/signoff.csv` stand under its own names.
 
-**Release 1.2 is in progress on main and has not been made.** It is the
-same RTL with spare cells in the base layers of both levels (20 clusters of
-13 cells in a tile, 25 at the top), a tile one 1.08 um step wider (83.16 x
-64.80 um, 5,388.8 um2), a die grown from release 1.1's side strips (403.22 x
-322.65 um, 130,098 um2), tile timing views read at each tile's own
-transitions with an output's last buffer at its port, M8 straps at 5.4 um,
-and fifth and sixth ECO rounds at the top. Its build from a fresh clone,
-compact-4 (`runs/compact-4.rst`), signs off the tile (SIGNOFF PASS with
-`--record` at `f466c96` and `d574ca6`, `--release` at `f466c96`) and passes
-IR at the top (VSS 1.706%, VDD 1.032% at TT). Its top failed two clock slew
-items before the sixth ECO round (`f466c96`), and after it (`d574ca6`) fails
-hold by up to 23.6 ps on tile decision outputs, since the round's repeater
-moved the tiles' clock about 30 ps early. Release 1.1 stays the latest
-release.
-
-The RTL is that of release 1.0, frozen at `cafccf2`. Figures come from the
-runs and commits named in each row. The flow and documents are those of the
-commit that carries this README.
+The flow and documents are those of the commit that carries this README.
 
 ## Targets and results
 
-Figures are those of release 1.1's build (compact-2 on tile-compact-2, made
-from a fresh clone, see `runs/release-1.1.rst`) unless the row names another
-run. Release 1.0's figures are compared with them in the release record.
-
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| release | SIGNOFF PASS at both levels from a fresh clone, and under the release bars | PASS: `make -k -j2 signoff` (SIGNOFF PASS at both levels, with `--record`) and `--release` at both levels (tile 28 groups, top 30), own checks pass | release 1.1 at `ac21ca0` (`runs/release-1.1.rst`) |
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in the top's sign-off at `ac21ca0` |
-| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of the top's sign-off at `ac21ca0`; `make check-cases` in CI |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 98.8% / 97.3% | coverage group of both sign-off runs at `ac21ca0` |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 96 and 97 proved equivalent (`make mutant-proofs`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of both sign-off runs at `ac21ca0`; proofs at `16b7cbc` and `5ee4450` |
-| tile setup at SS, hold at FF | met at 800 MHz | +6.8 ps and +2.3 ps (sign-off) | tile-compact-2, sign-off at `ac21ca0` |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 groups at `c56a3d3`; 27 at `ac21ca0`, where `--record` wrote the figures); committed views equal the built ones; outline goal met | tile-compact-2, sign-off at `c56a3d3` and `ac21ca0` (`-j 3`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass (DRC, LVS, slack, clocks, IR, goals among them); setup +31.2 ps (SS), +72.3 (TT), +82.4 (FF), to registers and outputs; hold +14.1 ps (SS), +9.6 (TT), +5.0 (FF), on the tile views; clock-pin slew 57.4 ps at TT (at most 60); port-register spread 61.2 ps at SS (at most 62.5); figures recorded in `runs/signoff.csv` | compact-2, sign-off at `ac21ca0` (`-j 12`) |
-| cross-tile loop | meets setup at 800 MHz | flat timing: setup +75.2 ps (SS), +349.4 ps (TT), +501.1 ps (FF); hold +183.0 / +126.8 / +92.7 ps | flat timing of compact-2 |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +17.9 ps (SS), +72.3 ps (TT), +82.4 ps (FF); hold +14.1 ps (SS), +9.6 ps (TT), +5.0 ps (FF); shift setup at least 3,751.5 ps | flat timing of compact-2 |
-| core-clock skew, all registers | at most 100 ps | 86.5 ps at SS, 86.3 ps at TT, 86.7 ps at FF (flat, with SPEF) | flat timing of compact-2 |
-| skew between tile clock pins | 30 ps | 16.0 ps at SS on extraction (376.6 to 392.6 ps), read in one OpenROAD session with the flow's clock report (`report_clock_balance` of `flow/top_clock.tcl`) on the finished database and its SPEF, not a make target | compact-2 |
-| static IR drop | 1% tile, 2% top | tile 0.063%; top 0.82% (VDD) and 1.54% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.78% and 1.27% of 0.77 V, the tiles at their TT power | sign-off runs of tile-compact-2 and compact-2; FF: IR group alone with `-D power_corner=FF` |
-| power | no target; `workload` bench activity | tile 3.15 / 3.61 / 4.79 mW at SS / TT / FF; whole block 84.8 / 94.0 / 116.2 mW, of which the top's own cells 8.7 / 10.5 / 13.7 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF |
-| outline (die area) | tile at most 5,320 um2, top at most 132,100 um2 | tile 82.08 x 64.80 um (5,318.8 um2, core 5,006.2); top 398.25 x 318.60 um (126,882 um2, core 125,339); both goals pass | sign-off runs of tile-compact-2 and compact-2 |
-| tile views against flat timing | no target | setup through a tile output at most 37.1 ps easier on the views than flat at SS, pin by pin (set_out; pm_out 30.6, pm_obs 7.5, dec_out 6.7), against 13.6 ps on release 1.0's top-route-4; hold up to 277 ps easier on set_out and 44.1 ps on pm_out, with release 1.1's views (compact-3 and its views: see Open) | `make view-compare` on compact-2 |
-| SLVT share | at most 28% of all cells | 6.3% of 427,590 cells (16 tiles and the top) | `make vt-design` on compact-2 |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of tile-compact-2 and compact-2 |
-| DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (263 of 1,312 windows; the deck's stock markers 152,160), with the SRAM cells streamed empty | sign-off runs of tile-compact-2 and compact-2 |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on tile-compact-2 and compact-2 |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` in the release build |
-| tile starting utilization | 58% | 58.5% with scan flops (floorplan check) | tile-compact-2 |
-| die aspect, channels | 1.25, at most 12 um | 1.2500; channels 10.8 to 11.664 um (final check) | compact floorplan (`doc/plan.rst`, Compact outline) |
-| cells | about 365,000 | 368,425 at synthesis; 427,590 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-2 |
+| sign-off | SIGNOFF PASS at both levels from a fresh checkout, own checks pass | SIGNOFF PASS: tile 28 groups, top 30, both with `--record`; own checks pass; `--release` passes at both levels (tile 29 groups, top 31) | compact-5: tile at `9388dcb`, top at `83ccc0c` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in the top's sign-off at `83ccc0c` |
+| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of the top's sign-off at `83ccc0c`; `make check-cases` in CI |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 98.8% / 97.6% | coverage group of both sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 97 and 98 proved equivalent (`make mutant-proofs`, rerun on the RTL of `fbdc09b`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of both sign-off runs; proofs at `9388dcb` |
+| tile setup at SS, hold at FF | met at 800 MHz | +16.8 ps and +6.7 ps (sign-off) | tile-compact-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (DRC, LVS, slack, clocks, IR, goals among them); setup +35.4 ps (SS), +78.2 (TT), +81.7 (FF), to registers and outputs; hold +19.1 ps (SS), +11.6 (TT), +5.2 (FF), on the tile views; clock-pin slew 29.9 ps at TT (at most 60); port-register spread 38.8 ps at SS (at most 62.5); figures recorded in `runs/signoff.csv` | compact-5, sign-off at `83ccc0c` (`-j 12`) |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +53.4 ps (SS), +340.3 ps (TT), +500.0 ps (FF); hold +183.3 / +136.6 / +107.1 ps | flat timing of compact-5 |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +27.2 ps (SS), +78.2 ps (TT), +81.7 ps (FF); hold +18.1 ps (SS), +11.6 ps (TT), +3.9 ps (FF); shift setup at least 3,847.1 ps | flat timing of compact-5 |
+| core-clock skew, all registers | at most 100 ps | 84.2 ps at SS, 75.9 ps at TT, 72.2 ps at FF (flat, with SPEF) | flat timing of compact-5 |
+| skew between tile clock pins | 30 ps | 17.5 ps at SS (398.8 to 416.3 ps), 15.9 ps at TT, 15.1 ps at FF, on extraction | `make clock-pins` on compact-5 |
+| static IR drop | 1% tile, 2% top | tile 0.061%; top 1.031% (VDD) and 1.706% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.857% (VDD) and 1.413% (VSS) of 0.77 V; at SS power 1.270% (VDD) and 2.103% (VSS, 13.2 mV of 0.63 V), over the top's share (see Open); the tiles at their TT power in each | sign-off runs of compact-5; FF: IR group alone with `-D power_corner=FF` |
+| power | no target; `workload` bench activity | tile 3.17 / 3.64 / 4.83 mW at SS / TT / FF; whole block 85.3 / 94.6 / 116.9 mW, of which the top's own cells 8.9 / 10.7 / 14.0 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF, on compact-5 |
+| outline (die area) | tile at most 5,390 um2, top at most 132,100 um2 | tile 83.16 x 64.80 um (5,388.8 um2, core 5,073.8); top 403.22 x 322.65 um (130,098 um2, core 128,535); both goals pass | sign-off runs of compact-5 |
+| tile views against flat timing | no target | no class of tile output more than 5.6 ps easier on the views than flat, at SS, TT or FF, setup or hold (`pm_out` setup 4.0 / 5.6 / 5.6 ps, hold 5.4 / 4.5 / 3.7; `set_out` setup 3.1 / 3.2 / 3.5) | `make view-compare` on compact-5 |
+| SLVT share | at most 28% of all cells | 6.2% of 436,142 cells (16 tiles and the top) | `make vt-design` on compact-5 |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of compact-5 |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (271 of 1,353 windows; the deck's stock markers 210,951), with the SRAM cells streamed empty | sign-off runs of compact-5 |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on compact-5 |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` at `9388dcb` |
+| tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | tile-compact-5 |
+| die aspect, channels | 1.25, at most 12 um | 1.2497; channels 10.8 to 11.88 um (final check) | compact-5 |
+| cells | about 365,000 | 368,425 at synthesis; 436,142 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-5 |
 
 ## What is closed and what is open
 
-Closed: release 1.1 (`ac21ca0`, the compact outline, a fresh clone's
-`make signoff` and the release bars, SIGNOFF PASS at both levels), the
-compact outline itself (plan A of `doc/plan.rst`, section "Compact outline",
+Closed: main's sign-off at both levels on compact-5, with the repaired RTL
+of `fbdc09b` (the set engine swaps in no set that a waiting request or a
+waiting set write replaces, and the AXI port takes no set-window transfer
+while an earlier one is still in the core), the two bench runs that fail on
+the RTL before it (`start_at_load_end` and `axi_reset_window_read`, carried by
+`zones` and `axi_reset_set_write`), the interface's statements of STATUS,
+the register and set engine cycles, AXI order and latency and the meetings
+of the set engine (*Ashfall-NPML interface*), the H-tree's root slew and
+compact-4's hold misses (the feeder's repeater is built with the tree),
+release 1.1 (`ac21ca0`, the compact outline, a fresh clone's `make signoff`
+and the release bars, SIGNOFF PASS at both levels), the compact outline
+itself (plan A of *Ashfall-NPML design plan*, section "Compact outline",
 taken at global route on the figures in `runs/compact.rst`, and review rows
-C1 to C4 in `doc/design_review.rst`), release 1.0 (`5507cb1`, the square
-outline), the two AXI set-window faults, the proofs of the top's surviving
-mutants, the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table, the NumPy model and its cases, the RTL of both levels, the
-testbench with 90% coverage at both levels (in CI), the constraints of both
-modes, the flow of both levels from synthesis to GDS with its ECO rounds,
-the tile's views by corner, the top's own H-tree with its
-clock set again on extraction in the ECO, and the project's own checks: scan
-shift simulation, four-state reset simulation, flat timing and skew, the
-SLVT share and the floorplan and final checks. Each of these checks has a
-target that shows it fail on a bad input (`scan-sim-broken`,
-`four-state-broken`, `flat-timing-broken`, `view-compare-broken`,
-`check-final-broken`, `check-floorplan-broken`, `check-spares-broken-npml_tile`,
-and a low limit for the SLVT share).
+C1 to C4 of the design review), release 1.0 (`5507cb1`, the square
+outline), the spare stage at both levels and its checks (review rows D1 and
+D2), the die grown from the side strips and the hop bound derived from the
+pitches (D3, D4), the tile views read at each tile's own transitions, the
+earlier AXI set-window faults, the proofs of the top's surviving mutants,
+the specification (*Ashfall-NPML design plan*, *Ashfall-NPML interface*), the
+design review table, the NumPy model and its cases, the RTL of both levels,
+the testbench with 90% coverage at both levels (in CI), the constraints of
+both modes, the flow of both levels from synthesis to GDS with its ECO
+rounds, the tile's views by corner, the top's own H-tree with its clock set
+again on extraction in the ECO, and the project's own checks: scan shift
+simulation, four-state reset simulation, flat timing and skew, the SLVT share
+and the floorplan and final checks. Each of these checks has a target that
+shows it fail on a bad input (`scan-sim-broken`, `four-state-broken`,
+`flat-timing-broken`, `view-compare-broken`, `check-final-broken`,
+`check-floorplan-broken`, `check-spares-broken-npml_tile`, and a low limit
+for the SLVT share).
 
 The compact outline took one change after its first full build. Compact-1
 passed every sign-off group but IR, where VSS dropped 2.12% at the set SRAMs
-(at most 2%). The SRAM stacks sit at the die edges, 26 um from the outer VSS
-bump columns, and the M8 straps that carry their ground current were 21.6 um
-apart. With M8 at 10.8 um the same database read 1.54%, and compact-2, built
-so from synthesis, reads 1.54% on VSS at TT and 1.27% of 0.77 V at FF power.
-
-Release 1.2's work on main (spare cells, wider tile, grown die, tile views,
-fifth ECO round), with figures of compact-3 in `runs/compact-3.rst` and the
-views' comparison on compact-2 in `runs/views.rst`, is done up to the top's
-sign-off. Closed there: the spare stage at both levels and its checks
-(review rows D1 and D2), the die grown from the side strips and the hop bound
-derived from the pitches (D3, D4), the tile views read at each tile's own
-transitions, the tile's sign-off, and flat timing of compact-3 (setup +29.0 /
-+59.4 / +71.8 ps, hold +15.6 / +12.1 / +3.7 ps at SS / TT / FF, loop setup
-+41.5 ps at SS, skew 78.2 ps at most, 690 spare flops set aside and no
-register untimed).
+(at most 2%). With M8 at 10.8 um the same database read 1.54%. The grown die
+of compact-3 read 2.14% at the decision SRAMs, and M8 at 5.4 um brought
+compact-4 and compact-5 to 1.706%. Under those denser straps the one wire
+from the clock port to the H-tree's root gave the root an input slew of
+341.8 ps at SS on compact-4, and a sixth ECO round's repeater after the last
+clock balance moved the tiles 30 ps early and broke hold. Compact-5 builds
+the repeater with the tree, so that every clock balance sees it, and its
+sixth round finds nothing to do (`runs/compact-4.rst`, `runs/compact-5.rst`).
 
 Open:
 
-* Compact-4's top fails sign-off on hold at `d574ca6`: 9 to 11 endpoints
-  from `u_tile_*/dec_out` into `u_best_state.gather_decisions` miss by up to
-  21.2 ps at SS and 23.6 ps at FF, and flat timing fails hold (-22.3 ps at SS)
-  and skew at SS (125.8 ps). The sixth ECO round (`flow/top_eco6.tcl`) mended
-  the H-tree root's input slew (341.8 ps, at most 320) and a clock pin's slew
-  (66.0 ps at TT, at most 60), but its repeater sped up the tile branch by
-  about 30 ps against the register tree. The round has to keep the tree's
-  delay, or the clock has to be set again on its extraction.
-* Release 1.2 has not been made: the top's `--release` was not run, there
-  is no release record, and `doc/integration.rst` is still release 1.1's.
-* Tile views against flat timing: on compact-4 before its sixth round, no
-  class of tile output reads more than 5.3 ps easier on the views than flat,
-  at SS, TT or FF, setup or hold (`set_out` setup at most 2.8 / 3.5 / 3.8 ps,
-  from 16.1 / 20.6 / 23.5 on compact-3), since an output's last buffer now
-  stands at its port (`runs/views.rst`, Release 1.2 build).
+* No release has been named for main, and there is no release record of
+  compact-5, although it passes the release bars at both levels.
+* *Ashfall-NPML integration notes* still give release 1.1's outline, tile
+  size and views figures, apart from its reset paragraphs.
+* At SS power, which sign-off does not judge (its power corner is TT), the
+  top's VSS drop reads 2.103% (13.2 mV of 0.63 V at decision bank 3), over
+  the top's 2% share of the requirement's 3%, and VDD 1.270%. With the tile's
+  0.061% the sum stays under 3%. At TT and FF both rails pass.
 * The bump rule of the specification leaves the compact top 80 VDD bumps but
   63 VSS bumps, since VSS's staggered rows and columns fit fewer times into
   the smaller die.
@@ -158,15 +147,15 @@ Open:
   cycles, `make mutant-counterexamples`), and is proved equivalent only in
   cycles that carry a step (k-induction, depth 8, `make mutant-proofs`). A
   second proof shows that the top reads those outputs only in such cycles
-  (two tops, k-induction, depth 28, `make mutant-proofs` at `5ee4450`). The
-  induction over cycles that joins the two proofs is argued, not proved
-  (Mutant proofs, Mutant 103).
+  (two tops, k-induction, depth 28, `make mutant-proofs`). The induction over
+  cycles that joins the two proofs is argued, not proved (Mutant proofs,
+  Mutant 103).
 
 ### How release 1.0 was closed
 
-RTL freeze is declared: the RTL is frozen at its state of commit `cafccf2`,
-and an RTL change from here on needs a reason from a report, a review or a
-failing test (`runs/runs.rst`). The second review's cases S1 to S5 each have a
+RTL freeze is declared: the RTL was frozen at its state of commit
+`cafccf2`, and an RTL change since needs a reason from a report, a review or
+a failing test (`runs/runs.rst`, RTL freeze). The second review's cases S1 to S5 each have a
 directed check that passes on the design and fails with the case's fix removed
 (`doc/design_review.rst`).
 
@@ -195,7 +184,8 @@ a round takes the wires off that pin's net and routes again in a session of
 its own. Its four rounds then left nothing for the fourth to mend, and the
 build passed sign-off on its first run.
 
-The top's control survivors of the draw at `16b7cbc`, 96 and 97, both change
+The top's control survivors of the draw at `16b7cbc`, 96 and 97 (97 and 98
+in the draw of the RTL of `fbdc09b`, the same two changes), both change
 only the next value of `entry_data`, and both are proved equivalent to the
 design under the interface's AXI and reset rules (k-induction, depth 24, each
 with a cover task; `make mutant-proofs`, see `formal/README.rst`). Their
@@ -215,19 +205,23 @@ Weaknesses that the own checks and the flow leave:
 * Flat timing grounds the coupling between the top's wires and the tiles'
   nets, since each level is extracted alone, and uses one set of extraction
   rules for both corners.
+* The sign-off tool takes twelve bench runs at most, so the runs for the
+  set engine's swap and the set-window read after an AXI reset are carried by
+  `zones` and `axi_reset_set_write`. The bench was built with each mutated
+  `axi_regs` of survivors 97 and 98 at `16b7cbc` only, before those runs
+  existed; the proofs of both mutants were rerun on the present RTL.
 * The sixth ECO round repairs no timing, since its session has no
-  extraction of the split nets, and it places its repeater by a delay rule
-  that missed the root's own delay (compact-4).
+  extraction of the nets it splits. Its H-tree repeater would come after the
+  last clock balance and move the tiles against the register tree (30 ps on
+  compact-4), so it is a guard only; on compact-5 it found nothing to do.
 * The sixth round's clock-pin slew rule repeats the third round's loop with
   60 ps at SS in place of 80. The third round's bound itself is what misreads
   a wire-driven slew, so the right mend is there, with one procedure for both
-  rounds; both files are stage inputs, so that waits for the next rebuild
-  from the third round. The fourth to sixth rounds also repeat the same
-  preparation and routing-status lines.
+  rounds. The fourth to sixth rounds also repeat the same preparation and
+  routing-status lines.
 * The top finishes from `vt.odb`, which the level's settings name, so the
   sixth round copies its result over that file and `eco5.odb` keeps the
-  fifth round's. Naming the sixth round in the settings would rebuild the top
-  from synthesis.
+  fifth round's.
 * A tile's timing view is read at three clock transitions (the lowest, mean
   and highest of compact-2's sixteen tile clock pins) and at the data
   transitions of the top, and its early clock-to-output arc for hold is the
@@ -275,12 +269,13 @@ global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. It sees the
 floorplan check fail on a clock pin moved behind the set SRAMs, and the
 placement stage's setup check fail on a spare flop left out of the spare
-listing. On a clean clone of `4cffe83` with an empty HOME it passed in 14.6
-minutes on an otherwise idle machine, at `7f24a67` in 16.5
+listing. On a clean clone of `2baa18d` with an empty HOME it passed in 31.4
+minutes at the lowest priority beside the top's sign-off, on a clean clone
+of `4cffe83` in 14.6 minutes on an otherwise idle machine, at `7f24a67` in 16.5
 minutes beside a build of both levels, and on a clean clone of `671fc55` in 13.3
 minutes on an otherwise idle machine, and at `a06df61` in 26.1 minutes at
 the lowest priority beside a build of the top. The mutant
-draw of the top leaves two control survivors, 96 and 97, both in the logic
+draw of the top leaves two control survivors, 97 and 98, both in the logic
 of `entry_data` (see How release 1.0 was closed).
 
 The outline stays a make variable (`OUTLINE`, built under `build/OUTLINE`
