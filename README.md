@@ -269,7 +269,9 @@ global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. It sees the
 floorplan check fail on a clock pin moved behind the set SRAMs, and the
 placement stage's setup check fail on a spare flop left out of the spare
-listing. On a clean clone of `2baa18d` with an empty HOME it passed in 31.4
+listing. On a clean clone of `0620863` with an empty HOME it passed in 29.0
+minutes on an otherwise idle machine (the longer `zones` run is most of the
+growth, since the mutant check repeats every run), at `2baa18d` in 31.4
 minutes at the lowest priority beside the top's sign-off, on a clean clone
 of `4cffe83` in 14.6 minutes on an otherwise idle machine, at `7f24a67` in 16.5
 minutes beside a build of both levels, and on a clean clone of `671fc55` in 13.3
