@@ -12,8 +12,8 @@ The RTL was frozen at its state of commit ``cafccf2``. Since then it has
 changed only for failing bench runs, each named in its commit: ``fe4ce09``
 and ``0a76681`` (``axi_reset_set_write``, ``axi_reset_dropped_write``) and
 ``fbdc09b`` (``start_at_load_end``, ``axi_reset_window_read``), the last
-commit that touched ``rtl/``. The runs of the first full pass called for no RTL change:
-the loop miss of top-route-3 came from the tile's timing views and the top's
+commit that touched ``rtl/``. The runs of the first full pass called for no
+RTL change: the loop miss of top-route-3 came from the tile's timing views and the top's
 clock tree, and the review cases S1 to S5 held on the design as it stands.
 Line and branch coverage is 100% and 100% in the tile and 98.6% and 97.2% at
 the top, and CI runs coverage at both levels. From here on an RTL change needs

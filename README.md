@@ -207,9 +207,9 @@ Weaknesses that the own checks and the flow leave:
   rules for both corners.
 * The sign-off tool takes twelve bench runs at most, so the runs for the
   set engine's swap and the set-window read after an AXI reset are carried by
-  `zones` and `axi_reset_set_write`. The bench was built with each mutated
-  `axi_regs` of survivors 97 and 98 at `16b7cbc` only, before those runs
-  existed; the proofs of both mutants were rerun on the present RTL.
+  `zones` and `axi_reset_set_write`. Survivors 97 and 98 pass every run in
+  the sign-off tool's mutant check; the line-by-line comparison of their logs
+  with the RTL's was made only at `16b7cbc`, before those checks existed.
 * The sixth ECO round repairs no timing, since its session has no
   extraction of the nets it splits. Its H-tree repeater would come after the
   last clock balance and move the tiles against the register tree (30 ps on
