@@ -135,8 +135,16 @@ Core reset alone (``rst_n``)
   loaded set and a pending or running write-back are dropped. ERRORS and
   SECTORS are cleared. The AXI register file keeps its contents. An AXI access
   to the set window that is waiting for the core when the core enters reset
-  completes with SLVERR and no effect. The AXI port accepts no new address or
-  data while the core is in reset. The through bus is not affected.
+  completes with SLVERR and no effect. The entry keeps its old value, and a
+  read returns 0 and leaves the snapshot register as it was. An access that
+  the core has served before it enters reset completes with OKAY, even if the
+  response comes later. On an idle engine, with cycle 0 starting at the
+  handshake edge, the core serves a ``+4`` write in cycle 1 and a ``+0`` read
+  in cycle 3. A core reset from cycle 2 on thus leaves the write done and
+  answered OKAY, and one from cycle 4 on gives the read its data. The AXI
+  port accepts no new address or data while the core is in reset. The last
+  handshake edge it takes is the one at which the core enters reset, and such
+  a set-window access is answered SLVERR. The through bus is not affected.
 
 AXI reset alone (``axi_rst_n``)
   The AXI port drops any transfer under way and gives no response for it, and

@@ -253,7 +253,13 @@ module set_engine (
       load_zone <= 3'd0;
       read_waiting <= 1'b0;
       write_waiting <= 1'b0;
-      access_done <= 1'b0;
+      // A core reset keeps the done flag, so that a write that has reached
+      // the memory enables, or a read whose data is taken, is answered OKAY.
+      // A new request clears it in reset too; its pulse lasts two cycles and
+      // ends before the AXI side first samples the flag.
+      if (read_pulse || write_pulse) begin
+        access_done <= 1'b0;
+      end
       set_copy <= 1'b0;
       set_shift <= 1'b0;
       load_issue <= 1'b0;
