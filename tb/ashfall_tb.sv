@@ -2177,6 +2177,192 @@ module ashfall_tb;
     end
   endtask
 
+  // set window accesses cut by a core reset
+  localparam int          SWEPT_ENTRY = 4 * 64 + 36;
+  localparam int          SNAPSHOT_ENTRY = 4 * 64 + 37;
+  localparam logic [33:0] SWEPT_OLD = 34'h1_4D2C_81A3;
+  localparam logic [33:0] SWEPT_NEW = 34'h3_BEFC_9675;
+  localparam logic [33:0] SNAPSHOT_OLD = 34'h2_7135_0C4E;
+
+  function automatic string response_name(logic [1:0] response);
+    if (response === OKAY)
+      return "OKAY";
+    if (response === SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  // Cycle 0 is the offer of the access on an idle engine, or the handshake
+  // of the ZONE write of 5 that it waits behind. The core reset pin is low
+  // in cycles fall to fall + 5. The snapshot and the entry are read after
+  // the reset.
+  task automatic access_across_reset(input bit is_write, input bit behind_load, input int fall,
+                                     output longint taken, output longint answered, output logic [1:0] response,
+                                     output logic [31:0] rdata, output logic [1:0] snapshot,
+                                     output logic [33:0] entry_value);
+    logic [31:0] value;
+    longint      zero;
+    longint      taken_edge;
+    bit          reset_done;
+
+    // old entry, then staging or another snapshot
+    set_write(SWEPT_ENTRY, SWEPT_OLD);
+    if (is_write)
+      axi_write(set_address(SWEPT_ENTRY), SWEPT_NEW[31:0]);
+    else
+      axi_read(set_address(SNAPSHOT_ENTRY), value);
+
+    if (behind_load) begin
+      axi_write(REG_ZONE, 32'd5);
+      zero = last_aw_edge + 2;
+    end else
+      zero = axi_cycle_edge + 4;
+
+    // reset pin beside the access
+    reset_done = 1'b0;
+    fork
+      begin
+        wait_edge(zero + fall);
+        rst_n = 1'b0;
+        wait_cycles(6);
+        rst_n = 1'b1;
+        while (core_in_reset)
+          @(negedge clk);
+        reset_done = 1'b1;
+      end
+    join_none
+    if (is_write)
+      window_access_from(behind_load ? zero + 4 : zero, 1'b1, set_address(SWEPT_ENTRY) + 13'd4,
+                         {30'b0, SWEPT_NEW[33:32]}, rdata, response, taken_edge);
+    else
+      window_access_from(behind_load ? zero + 4 : zero, 1'b0, set_address(SWEPT_ENTRY), 32'h0,
+                         rdata, response, taken_edge);
+    answered = axi_cycle_edge - zero;
+    taken = taken_edge - zero;
+    while (!reset_done)
+      @(negedge clk);
+    if (core_enter != zero + fall + 2)
+      error($sformatf("bench reset model: core entered reset at edge %0d, expected %0d", core_enter, zero + fall + 2));
+    active_zone = 0;
+    active_valid = 1'b0;
+
+    // results after the reset
+    snapshot = 2'bxx;
+    if (!is_write) begin
+      axi_read(set_address(SWEPT_ENTRY) + 13'd4, value);
+      snapshot = value[1:0];
+    end
+    set_read(SWEPT_ENTRY, entry_value);
+  endtask
+
+  // The access is first made with the reset long after its answer, which
+  // gives its handshake and answer cycles. The reset pin then falls in each
+  // cycle from before the handshake, or from inside the load, to past the
+  // answer.
+  task automatic sweep_core_reset(input bit is_write, input bit behind_load);
+    string       access_name [2] = '{"+0 read", "+4 write"};
+    string       engine_name [2] = '{"on an idle engine", "behind a load"};
+    string       reference_name [2] = '{"its offer", "the ZONE write"};
+    string       what;
+    string       point;
+    string       outcomes;
+    logic [31:0] rdata;
+    logic [1:0]  response;
+    logic [1:0]  snapshot;
+    logic [33:0] entry_value;
+    longint      handshake;
+    longint      answer;
+    longint      taken;
+    longint      answered;
+    int          first;
+    int          last;
+    int          refusals;
+
+    what = $sformatf("%s %s", access_name[is_write], engine_name[behind_load]);
+
+    // undisturbed access
+    access_across_reset(is_write, behind_load, behind_load ? 120 : 60,
+                        handshake, answer, response, rdata, snapshot, entry_value);
+    if (response !== OKAY || (is_write ? entry_value !== SWEPT_NEW :
+                              rdata !== SWEPT_OLD[31:0] || snapshot !== SWEPT_OLD[33:32]))
+      error($sformatf("%s with no reset near it: %s, data 0x%08x, entry %0d reads 0x%09x",
+                      what, response_name(response), rdata, SWEPT_ENTRY, entry_value));
+    if (!behind_load && answer - handshake != (is_write ? 4 : 6))
+      error($sformatf("%s answered %0d cycles after its handshake, expected %0d",
+                      what, answer - handshake, is_write ? 4 : 6));
+    note($sformatf("%s with no reset near it: taken %0d cycles after %s, answered %0d cycles after",
+                   what, handshake, reference_name[behind_load], answer));
+
+    // Cycles from here on count from the handshake edge.
+    first = behind_load ? int'(answer - handshake) - 12 : -4;
+    last = behind_load ? int'(answer - handshake) + 4 : 12;
+    outcomes = "";
+    refusals = 0;
+    for (int fall = first; fall <= last; fall++) begin
+      access_across_reset(is_write, behind_load, int'(handshake) + fall,
+                          taken, answered, response, rdata, snapshot, entry_value);
+      taken -= handshake;
+      answered -= handshake;
+      point = $sformatf("%s, reset pin low from cycle %0d", what, fall);
+      if (is_write)
+        note($sformatf("%s: taken in cycle %0d, %s in cycle %0d, entry 0x%09x",
+                       point, taken, response_name(response), answered, entry_value));
+      else
+        note($sformatf("%s: taken in cycle %0d, %s in cycle %0d, data 0x%08x, snapshot %0d, entry 0x%09x",
+                       point, taken, response_name(response), answered, rdata, snapshot, entry_value));
+      if (response === OKAY)
+        outcomes = {outcomes, "O"};
+      else if (response === SLVERR)
+        outcomes = {outcomes, "S"};
+      else
+        outcomes = {outcomes, "?"};
+
+      if (response === SLVERR) begin
+        refusals++;
+        if (taken >= fall + 8)  // core out of reset
+          error($sformatf("%s: taken in cycle %0d after the reset and answered SLVERR", point, taken));
+      end else if (response !== OKAY)
+        error($sformatf("%s: answered %b", point, response));
+
+      if (is_write) begin
+        if (response === OKAY && entry_value !== SWEPT_NEW)
+          error($sformatf("%s: OKAY but entry %0d reads 0x%09x, expected the written 0x%09x",
+                          point, SWEPT_ENTRY, entry_value, SWEPT_NEW));
+        if (response === SLVERR && entry_value === SWEPT_NEW)
+          error($sformatf("%s: SLVERR but entry %0d holds the written 0x%09x, expected its old 0x%09x",
+                          point, SWEPT_ENTRY, entry_value, SWEPT_OLD));
+        else if (response === SLVERR && entry_value !== SWEPT_OLD)
+          error($sformatf("%s: SLVERR but entry %0d reads 0x%09x, expected its old 0x%09x",
+                          point, SWEPT_ENTRY, entry_value, SWEPT_OLD));
+      end else begin
+        if (response === OKAY && (rdata !== SWEPT_OLD[31:0] || snapshot !== SWEPT_OLD[33:32]))
+          error($sformatf("%s: OKAY with data 0x%08x and snapshot %0d, expected 0x%08x and %0d",
+                          point, rdata, snapshot, SWEPT_OLD[31:0], SWEPT_OLD[33:32]));
+        if (response === SLVERR && (rdata !== 32'h0 || snapshot !== SNAPSHOT_OLD[33:32]))
+          error($sformatf("%s: SLVERR with data 0x%08x and snapshot %0d, expected 0 and the earlier snapshot %0d",
+                          point, rdata, snapshot, SNAPSHOT_OLD[33:32]));
+        if (entry_value !== SWEPT_OLD)
+          error($sformatf("%s: entry %0d reads 0x%09x after a read, expected 0x%09x",
+                          point, SWEPT_ENTRY, entry_value, SWEPT_OLD));
+      end
+    end
+    note($sformatf("%s, reset pin low from cycle %0d to %0d: %s", what, first, last, outcomes));
+
+    // A reset in mid-load must catch the access waiting.
+    if (behind_load && refusals == 0)
+      error($sformatf("%s: no reset in cycles %0d to %0d was answered SLVERR", what, first, last));
+  endtask
+
+  // Entry 292 is in set 4, which is never active or loaded, so only the set
+  // window writes it. Each core reset makes zone 0 active with its flag clear.
+  task automatic test_core_reset_window_sweep();
+    set_write(SNAPSHOT_ENTRY, SNAPSHOT_OLD);
+    sweep_core_reset(1'b1, 1'b0);
+    sweep_core_reset(1'b1, 1'b1);
+    sweep_core_reset(1'b0, 1'b0);
+    sweep_core_reset(1'b0, 1'b1);
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -2209,7 +2395,11 @@ module ashfall_tb;
         test_zones();
         test_start_at_load_end();
       end
-      "core_reset":              test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        core_reset_pulse(12);
+        test_core_reset_window_sweep();
+      end
       "axi_reset":               test_axi_reset();
       "axi_collide":             test_axi_collide();
       "axi_reset_set_write": begin
@@ -2220,6 +2410,7 @@ module ashfall_tb;
       "axi_reset_dropped_write": test_axi_reset_dropped_write();
       "start_at_load_end":       test_start_at_load_end();
       "axi_reset_window_read":   test_axi_reset_window_read();
+      "core_reset_window_sweep": test_core_reset_window_sweep();
       default:                   abort($sformatf("unknown test %s", test_name));
     endcase
 
