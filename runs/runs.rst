@@ -11,8 +11,9 @@ RTL freeze
 The RTL was frozen at its state of commit ``cafccf2``. Since then it has
 changed only for failing bench runs, each named in its commit: ``fe4ce09``
 and ``0a76681`` (``axi_reset_set_write``, ``axi_reset_dropped_write``) and
-``fbdc09b`` (``start_at_load_end``, ``axi_reset_window_read``), the last
-commit that touched ``rtl/``. The runs of the first full pass called for no
+``fbdc09b`` (``start_at_load_end``, ``axi_reset_window_read``) and
+``5411667`` (``core_reset_window_sweep``), the last commit that touched
+``rtl/``. The runs of the first full pass called for no
 RTL change: the loop miss of top-route-3 came from the tile's timing views and the top's
 clock tree, and the review cases S1 to S5 held on the design as it stands.
 Line and branch coverage is 100% and 100% in the tile and 98.6% and 97.2% at
@@ -482,3 +483,14 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 2,751
      - ``compact-5.rst``; SIGNOFF PASS with ``--record``, 30 groups; ``--release`` passes at a4669b7; flat loop +53.4 ps; round six found nothing
+   * - tile-compact-6
+     - eee89e6, sign-off eee89e6
+     - npml_tile
+     - fresh checkout, empty build folder: as tile-compact-5, views equal to its own
+     - +16.8 (sign-off)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,396
+     - ``compact-6.rst``; SIGNOFF PASS with ``--record``, 28 groups; the top of compact-6 (RTL of 5411667) not finished

@@ -11,24 +11,36 @@ It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
 ![Finished top level, compact-5](runs/img/ashfall_npml_compact5.png)
 
-*The finished top of compact-5, main's build (403.22 x 322.65 um, M6 and M7
+*The finished top of compact-5, main's last finished build (403.22 x 322.65 um, M6 and M7
 shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the set SRAMs stacked at
 the west core edge and the decision SRAMs at the east. Release 1.1's top is
 in `runs/img/ashfall_npml_compact2.png`.*
 
-**Main is signed off at both levels.** Its build, compact-5 (`runs/compact-5.rst`),
-was made from synthesis at both levels in a fresh checkout with `build/` on an
-empty folder: the tile at `92ee94d`, then `make -k -j2 signoff
-SIGNOFF_FLAGS=--record` at `9388dcb`. No stage input has changed since.
-The tile gave SIGNOFF PASS there (28 groups, figures recorded). The top's
-run failed only a pending row of compact-4's hold misses that matched no miss
-any more. With the row removed, `signoff run signoff/ashfall_npml.toml
---record` gave SIGNOFF PASS at `83ccc0c` (30 groups, figures recorded), and
-every own check passed in that make. `signoff run signoff/LEVEL.toml
---release` then gave SIGNOFF PASS at both levels, the tile at `83ccc0c` (29
-groups) and the top at `a4669b7` (31 groups), whose only change is the top's
-recorded figures. The figures below come from compact-5 unless a row names
-another run.
+**Main's top is not signed off on its present RTL.** Main's RTL is that of
+`5411667`, whose set engine keeps the set window's done flag over a core
+reset: a set-window access that the core served before it entered reset is
+answered OKAY, and one answered SLVERR has had no effect (*Ashfall-NPML
+interface*, Resets). The change lies in the top alone. Compact-6, the build
+of this RTL at both levels from an empty build folder (`make -k -j2
+views-ashfall_npml signoff-npml_tile SIGNOFF_FLAGS=--record` at `eee89e6`),
+gave SIGNOFF PASS for the tile at `eee89e6` (28 groups, figures recorded and
+equal to compact-5's; its views equal compact-5's byte for byte). The top's
+stages of compact-6 had not finished when this README was written, so the top has no layout, views or sign-off with this RTL yet.
+
+The physical figures below come from compact-5, main's last build signed
+off at both levels, with the RTL of `fbdc09b`. It was made from synthesis at
+both levels in a fresh checkout with `build/` on an empty folder: the tile
+at `92ee94d`, then `make -k -j2 signoff SIGNOFF_FLAGS=--record` at
+`9388dcb`. The tile gave SIGNOFF PASS there (28 groups, figures recorded).
+The top's run failed only a pending row of compact-4's hold misses that
+matched no miss any more. With the row removed, `signoff run
+signoff/ashfall_npml.toml --record` gave SIGNOFF PASS at `83ccc0c` (30
+groups, figures recorded), and every own check passed in that make.
+`signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both
+levels, the tile at `83ccc0c` (29 groups) and the top at `a4669b7` (31
+groups), whose only change is the top's recorded figures. The function
+figures of the present RTL and bench (coverage, mutants, four-state, proofs)
+come from the runs that their rows name.
 
 Main carries release 1.2's physical design: spare cells in the base layers of
 both levels (20 clusters of 13 cells in a tile, 25 at the top), a tile of
@@ -36,12 +48,14 @@ both levels (20 clusters of 13 cells in a tile, 25 at the top), a tile of
 tile timing views read at each tile's own transitions with an output's last
 buffer at its port, M8 straps at 5.4 um, an H-tree with a repeater between
 its feeder and root, and fifth and sixth ECO rounds at the top. Its RTL is
-that of `fbdc09b`: release 1.0's RTL with two repairs of the set engine and
-the AXI port. A sector start in the cycle in which a load ends no longer
-swaps in a set that a waiting request or set write replaces, and a set-window
-read left in the core by an AXI reset no longer answers the next set-window
-access. No release has been named since release 1.1, and no release record
-was written for main.
+that of `5411667`: release 1.0's RTL with three repairs of the set engine and
+the AXI port. A sector start in the cycle in which a load ends does not swap
+in a set that a waiting request or set write replaces. A set-window read left
+in the core by an AXI reset does not answer the next set-window access. A
+set-window access that the core served before a core reset is answered OKAY,
+and one answered SLVERR has had no effect. Compact-5 carries the first two
+repairs (the RTL of `fbdc09b`). No release has been named since release
+1.1, and no release record was written for main.
 
 **Release 1.1 is commit `ac21ca0`** (`runs/release-1.1.rst`): release 1.0's
 RTL in the compact outline, a 398.25 x 318.60 um die (126,882 um2) on tiles
@@ -60,12 +74,12 @@ The flow and documents are those of the commit that carries this README.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels from a fresh checkout, own checks pass | SIGNOFF PASS: tile 28 groups, top 30, both with `--record`; own checks pass; `--release` passes at both levels (tile 29 groups, top 31) | compact-5: tile at `9388dcb`, top at `83ccc0c` |
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in the top's sign-off at `83ccc0c` |
-| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of the top's sign-off at `83ccc0c`; `make check-cases` in CI |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 98.8% / 97.6% | coverage group of both sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 97 and 98 proved equivalent (`make mutant-proofs`, rerun on the RTL of `fbdc09b`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of both sign-off runs; proofs at `9388dcb` |
-| tile setup at SS, hold at FF | met at 800 MHz | +16.8 ps and +6.7 ps (sign-off) | tile-compact-5 |
+| sign-off | SIGNOFF PASS at both levels from a fresh checkout, own checks pass | present RTL: tile SIGNOFF PASS, 28 groups, with `--record`; the top not yet built (see Open). Compact-5, RTL of `fbdc09b`: SIGNOFF PASS, tile 28 groups, top 30, both with `--record`; own checks pass; `--release` passes at both levels (tile 29 groups, top 31) | tile-compact-6 at `eee89e6`; compact-5: tile at `9388dcb`, top at `83ccc0c` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in CI's function run of the top on a clean clone of `eee89e6` |
+| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of CI's function runs of both levels on a clean clone of `eee89e6`; `make check-cases` in CI |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.3% | coverage group of CI's function runs of both levels on a clean clone of `eee89e6` |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 97 and 98 proved equivalent (`make mutant-proofs`, rerun at `eee89e6`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of CI's function runs of both levels on a clean clone of `eee89e6`; the four proof targets at `eee89e6` (19 tasks as `formal/README.rst` gives them, 521 s) |
+| tile setup at SS, hold at FF | met at 800 MHz | +16.8 ps and +6.7 ps (sign-off) | tile-compact-6 at `eee89e6`, equal to tile-compact-5 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (DRC, LVS, slack, clocks, IR, goals among them); setup +35.4 ps (SS), +78.2 (TT), +81.7 (FF), to registers and outputs; hold +19.1 ps (SS), +11.6 (TT), +5.2 (FF), on the tile views; clock-pin slew 29.9 ps at TT (at most 60); port-register spread 38.8 ps at SS (at most 62.5); figures recorded in `runs/signoff.csv` | compact-5, sign-off at `83ccc0c` (`-j 12`) |
 | cross-tile loop | meets setup at 800 MHz | flat timing: setup +53.4 ps (SS), +340.3 ps (TT), +500.0 ps (FF); hold +183.3 / +136.6 / +107.1 ps | flat timing of compact-5 |
 | setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +27.2 ps (SS), +78.2 ps (TT), +81.7 ps (FF); hold +18.1 ps (SS), +11.6 ps (TT), +3.9 ps (FF); shift setup at least 3,847.1 ps | flat timing of compact-5 |
@@ -79,14 +93,18 @@ The flow and documents are those of the commit that carries this README.
 | routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of compact-5 |
 | DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (271 of 1,353 windows; the deck's stock markers 210,951), with the SRAM cells streamed empty | sign-off runs of compact-5 |
 | scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on compact-5 |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` at `9388dcb` |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` in CI on a clean clone of `eee89e6` |
 | tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | tile-compact-5 |
 | die aspect, channels | 1.25, at most 12 um | 1.2497; channels 10.8 to 11.88 um (final check) | compact-5 |
 | cells | about 365,000 | 368,425 at synthesis; 436,142 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-5 |
 
 ## What is closed and what is open
 
-Closed: main's sign-off at both levels on compact-5, with the repaired RTL
+Closed: the set engine's done flag kept over a core reset (RTL of
+`5411667`), the bench run that fails on the RTL before it
+(`core_reset_window_sweep`, carried by `core_reset`) and the interface's
+cycles of a set-window access cut by a core reset (*Ashfall-NPML interface*,
+Resets); compact-5's sign-off at both levels, with the repaired RTL
 of `fbdc09b` (the set engine swaps in no set that a waiting request or a
 waiting set write replaces, and the AXI port takes no set-window transfer
 while an earlier one is still in the core), the two bench runs that fail on
@@ -130,6 +148,10 @@ sixth round finds nothing to do (`runs/compact-4.rst`, `runs/compact-5.rst`).
 
 Open:
 
+* The top's layout, views and sign-off with the RTL of `5411667`
+  (compact-6, above). Its stages were in the third ECO round when this README was written.
+  `make -k -j2 signoff SIGNOFF_FLAGS=--record` finishes both levels from the
+  stages that are up to date, and the top's views are then committed.
 * No release has been named for main, and there is no release record of
   compact-5, although it passes the release bars at both levels.
 * *Ashfall-NPML integration notes* still give release 1.1's outline, tile
@@ -200,6 +222,23 @@ domain not yet in reset. Bench runs `axi_reset_set_write` and
 
 Weaknesses that the own checks and the flow leave:
 
+* CI misses its aim of 20 minutes. On a clean clone of `eee89e6` with an
+  empty HOME it passed in 59.5 minutes at the lowest priority, beside a build
+  of both levels, the tile's sign-off and the proof targets; its bench groups
+  took 30 minutes at the top and 48 at the tile. Most of that is the sign-off
+  tool's C++ compile of the Verilated bench. Verilator inlines every task of
+  the bench into its main initial block, which comes out as one C++ file
+  that a single gcc process compiles: 15.5 MB with `core_reset_window_sweep`,
+  12.3 MB without it (Verilator 5.046 with the tool's options, run by hand).
+  Verilator refuses `no_inline_task` on a task that uses the bench's module
+  variables (IMPURE), so the cure is a bench whose tasks take their signals
+  as arguments or live in a class; it was not made. The whole CI took 29.0
+  minutes on a clean clone of `0620863`, before that run.
+* The set engine's done flag has no reset, so it is unknown from power-up
+  until the first set-window request clears it. The AXI side reads it only
+  after a request, and the four-state run shows no output unknown through
+  it. The bench sweeps a core reset across set-window accesses on an idle
+  engine and behind a load, but not behind a write-back or a swap.
 * The scan simulation is zero-delay and two-state, and pulses both clocks
   from one source; the four-state run drives idle inputs only.
 * Flat timing grounds the coupling between the top's wires and the tiles'
@@ -269,7 +308,9 @@ global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. It sees the
 floorplan check fail on a clock pin moved behind the set SRAMs, and the
 placement stage's setup check fail on a spare flop left out of the spare
-listing. On a clean clone of `0620863` with an empty HOME it passed in 29.0
+listing. On a clean clone of `eee89e6` with an empty HOME it passed in 59.5
+minutes at the lowest priority beside a build of both levels (see
+Weaknesses), on a clean clone of `0620863` in 29.0
 minutes on an otherwise idle machine (the longer `zones` run is most of the
 growth, since the mutant check repeats every run), at `2baa18d` in 31.4
 minutes at the lowest priority beside the top's sign-off, on a clean clone
