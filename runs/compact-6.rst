@@ -94,8 +94,28 @@ The top's synthesis ran beside the tile's; its floorplan started at 14:30,
 once the tile's views were written. Detailed routing ended at 15:09. The
 first ECO round's router stopped on a pin without access point (DRT-1231,
 ``u_reversal_buffer.buffer[188]`` scan enable), and its second router
-session routed on. The third ECO round was running when this
-record was written.
+session routed clean. The status files of the rounds that finished read
+(``build/compact/ashfall_npml/reports/eco*_status.txt``):
+
+=====  ==============================  ======================================
+round  found                           mended
+=====  ==============================  ======================================
+eco    setup +36.6 ps, hold -9.2 ps    clock set again on extraction (204
+                                       buffers), 593 nets rerouted in two
+                                       router sessions
+eco2   setup +9.6 ps, hold -7.6 ps     42 clock buffers, 206 nets rerouted
+eco3   clock-pin slew at one pin,      1 slew buffer, 64 port-register
+       port registers 685.4 ps         stages, 174 nets rerouted
+       against a mean of 643.8
+eco4   setup +51.7 ps, hold +2.9 ps    no driver resized, 22 nets rerouted
+eco5   setup +72.4 ps, hold +5.1 ps    (running)
+       at FF
+=====  ==============================  ======================================
+
+The SLVT stage and its extraction had also finished. The fifth round was
+running at 17:18, when the build was stopped with the rest of the work on
+the machine; the saved databases of the finished stages stay in the build
+folder, and make keeps them while their inputs' content is unchanged.
 
 What stays open
 ---------------

@@ -11,9 +11,9 @@ It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
 ![Finished top level, compact-5](runs/img/ashfall_npml_compact5.png)
 
-*The finished top of compact-5, main's last finished build (403.22 x 322.65 um, M6 and M7
-shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the set SRAMs stacked at
-the west core edge and the decision SRAMs at the east. Release 1.1's top is
+*The finished top of compact-5, main's last finished build (403.22 x
+322.65 um, M6 and M7 shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the
+set SRAMs stacked at the west core edge and the decision SRAMs at the east. Release 1.1's top is
 in `runs/img/ashfall_npml_compact2.png`.*
 
 **Main's top is not signed off on its present RTL.** Main's RTL is that of
@@ -25,7 +25,8 @@ of this RTL at both levels from an empty build folder (`make -k -j2
 views-ashfall_npml signoff-npml_tile SIGNOFF_FLAGS=--record` at `eee89e6`),
 gave SIGNOFF PASS for the tile at `eee89e6` (28 groups, figures recorded and
 equal to compact-5's; its views equal compact-5's byte for byte). The top's
-stages of compact-6 had not finished when this README was written, so the top has no layout, views or sign-off with this RTL yet.
+stages of compact-6 had not finished when the build was stopped, so the top
+has no layout, views or sign-off with this RTL yet.
 
 The physical figures below come from compact-5, main's last build signed
 off at both levels, with the RTL of `fbdc09b`. It was made from synthesis at
@@ -149,8 +150,8 @@ sixth round finds nothing to do (`runs/compact-4.rst`, `runs/compact-5.rst`).
 Open:
 
 * The top's layout, views and sign-off with the RTL of `5411667`
-  (compact-6, above). Its stages were in the third ECO round when this README was written.
-  `make -k -j2 signoff SIGNOFF_FLAGS=--record` finishes both levels from the
+  (compact-6, above). The build was stopped in the fifth ECO round
+  (`runs/compact-6.rst`). `make -k -j2 signoff SIGNOFF_FLAGS=--record` finishes both levels from the
   stages that are up to date, and the top's views are then committed.
 * No release has been named for main, and there is no release record of
   compact-5, although it passes the release bars at both levels.
