@@ -14,19 +14,19 @@ ashfall_npml,synth_cells,9475
 ashfall_npml,timed_endpoints,14286
 ashfall_npml,wire_length_um,472879
 ashfall_npml-compact,bench_bits_per_cycle,2
-ashfall_npml-compact,cell_area_um2,2751.46
+ashfall_npml-compact,cell_area_um2,2784.95
 ashfall_npml-compact,core_area_um2,128535
 ashfall_npml-compact,die_area_um2,130098
 ashfall_npml-compact,excepted_endpoints,8
 ashfall_npml-compact,exceptions,10
-ashfall_npml-compact,hold_slack_ns,0.005226
+ashfall_npml-compact,hold_slack_ns,0.005083
 ashfall_npml-compact,max_delays_ns,13.75
 ashfall_npml-compact,period_ns,1.25
-ashfall_npml-compact,power_mw,94.5878
-ashfall_npml-compact,setup_slack_ns,0.035414
-ashfall_npml-compact,synth_cells,9462
+ashfall_npml-compact,power_mw,94.9739
+ashfall_npml-compact,setup_slack_ns,0.037234
+ashfall_npml-compact,synth_cells,9440
 ashfall_npml-compact,timed_endpoints,14286
-ashfall_npml-compact,wire_length_um,501560
+ashfall_npml-compact,wire_length_um,501255
 npml_tile,bench_bits_per_cycle,2
 npml_tile,cell_area_um2,3341.63
 npml_tile,core_area_um2,5003.86
