@@ -493,4 +493,15 @@ and routing. Area is the placed standard-cell area of the level, macros aside.
      - 0
      - 0
      - 3,396
-     - ``compact-6.rst``; SIGNOFF PASS with ``--record``, 28 groups; the top of compact-6 (RTL of 5411667) not finished
+     - ``compact-6.rst``; SIGNOFF PASS with ``--record``, 28 groups; ``--release`` passes at 6c90c9e
+   * - compact-6
+     - eee89e6, finished 54fbb47, sign-off 867df9d
+     - ashfall_npml
+     - fresh checkout, empty build folder, on tile-compact-6: RTL of 5411667 (set-window done flag kept over a core reset), six ECO rounds and SLVT stage; stopped in the fifth round and finished from the saved databases
+     - +37.2 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 2,785
+     - ``compact-6.rst``; SIGNOFF PASS with ``--record``, 30 groups; ``--release`` passes at 6c90c9e; flat loop +54.0 ps; round six found nothing

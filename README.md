@@ -9,39 +9,29 @@ its four branches' predictor sets and its one-cycle add-compare-select. The top
 write-back over two SRAMs, an AXI4-Lite register file and a 256-bit through bus.
 It is built on ASAP7 with our own Yosys and OpenROAD flow.
 
-![Finished top level, compact-5](runs/img/ashfall_npml_compact5.png)
+![Finished top level, compact-6](runs/img/ashfall_npml_compact6.png)
 
-*The finished top of compact-5, main's last finished build (403.22 x
-322.65 um, M6 and M7 shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the
-set SRAMs stacked at the west core edge and the decision SRAMs at the east. Release 1.1's top is
+*The finished top of compact-6, main's build (403.22 x 322.65 um, M6 and M7
+shown): the 4 x 4 array of 83.16 x 64.80 um tiles, the set SRAMs stacked at
+the west core edge and the decision SRAMs at the east. Release 1.1's top is
 in `runs/img/ashfall_npml_compact2.png`.*
 
-**Main's top is not signed off on its present RTL.** Main's RTL is that of
-`5411667`, whose set engine keeps the set window's done flag over a core
-reset: a set-window access that the core served before it entered reset is
-answered OKAY, and one answered SLVERR has had no effect (*Ashfall-NPML
-interface*, Resets). The change lies in the top alone. Compact-6, the build
-of this RTL at both levels from an empty build folder (`make -k -j2
-views-ashfall_npml signoff-npml_tile SIGNOFF_FLAGS=--record` at `eee89e6`),
-gave SIGNOFF PASS for the tile at `eee89e6` (28 groups, figures recorded and
-equal to compact-5's; its views equal compact-5's byte for byte). The top's
-stages of compact-6 had not finished when the build was stopped, so the top
-has no layout, views or sign-off with this RTL yet.
-
-The physical figures below come from compact-5, main's last build signed
-off at both levels, with the RTL of `fbdc09b`. It was made from synthesis at
-both levels in a fresh checkout with `build/` on an empty folder: the tile
-at `92ee94d`, then `make -k -j2 signoff SIGNOFF_FLAGS=--record` at
-`9388dcb`. The tile gave SIGNOFF PASS there (28 groups, figures recorded).
-The top's run failed only a pending row of compact-4's hold misses that
-matched no miss any more. With the row removed, `signoff run
-signoff/ashfall_npml.toml --record` gave SIGNOFF PASS at `83ccc0c` (30
-groups, figures recorded), and every own check passed in that make.
+**Main is signed off at both levels.** Its build, compact-6
+(`runs/compact-6.rst`), carries the RTL of `5411667`. It was made from
+synthesis at both levels in a fresh checkout with `build/` on an empty
+folder, by `make -k -j2 views-ashfall_npml signoff-npml_tile
+SIGNOFF_FLAGS=--record` at `eee89e6`; the top's stages, stopped in their
+fifth ECO round, were finished by `make -k -j2 views-ashfall_npml` at
+`54fbb47`, which kept every stage whose inputs' content was unchanged. The
+tile gave SIGNOFF PASS at `eee89e6` (28 groups, figures recorded and equal
+to compact-5's; its views equal compact-5's byte for byte). With the top's
+views committed, `signoff run signoff/ashfall_npml.toml --record` gave
+SIGNOFF PASS for the top at `867df9d` (30 groups, figures recorded), and
+`make own-checks-run` passed every own check on the finished databases.
 `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS at both
-levels, the tile at `83ccc0c` (29 groups) and the top at `a4669b7` (31
-groups), whose only change is the top's recorded figures. The function
-figures of the present RTL and bench (coverage, mutants, four-state, proofs)
-come from the runs that their rows name.
+levels at `6c90c9e` (tile 29 groups, top 31). No stage input has changed
+since. The figures below come from compact-6 unless a row names another
+run.
 
 Main carries release 1.2's physical design: spare cells in the base layers of
 both levels (20 clusters of 13 cells in a tile, 25 at the top), a tile of
@@ -54,9 +44,8 @@ the AXI port. A sector start in the cycle in which a load ends does not swap
 in a set that a waiting request or set write replaces. A set-window read left
 in the core by an AXI reset does not answer the next set-window access. A
 set-window access that the core served before a core reset is answered OKAY,
-and one answered SLVERR has had no effect. Compact-5 carries the first two
-repairs (the RTL of `fbdc09b`). No release has been named since release
-1.1, and no release record was written for main.
+and one answered SLVERR has had no effect. No release has been named since
+release 1.1, and no release record was written for main.
 
 **Release 1.1 is commit `ac21ca0`** (`runs/release-1.1.rst`): release 1.0's
 RTL in the compact outline, a 398.25 x 318.60 um die (126,882 um2) on tiles
@@ -75,41 +64,44 @@ The flow and documents are those of the commit that carries this README.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels from a fresh checkout, own checks pass | present RTL: tile SIGNOFF PASS, 28 groups, with `--record`; the top not yet built (see Open). Compact-5, RTL of `fbdc09b`: SIGNOFF PASS, tile 28 groups, top 30, both with `--record`; own checks pass; `--release` passes at both levels (tile 29 groups, top 31) | tile-compact-6 at `eee89e6`; compact-5: tile at `9388dcb`, top at `83ccc0c` |
-| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in CI's function run of the top on a clean clone of `eee89e6` |
-| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of CI's function runs of both levels on a clean clone of `eee89e6`; `make check-cases` in CI |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.3% | coverage group of CI's function runs of both levels on a clean clone of `eee89e6` |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 97 and 98 proved equivalent (`make mutant-proofs`, rerun at `eee89e6`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of CI's function runs of both levels on a clean clone of `eee89e6`; the four proof targets at `eee89e6` (19 tasks as `formal/README.rst` gives them, 521 s) |
+| sign-off | SIGNOFF PASS at both levels from a fresh checkout, own checks pass | SIGNOFF PASS: tile 28 groups, top 30, both with `--record`; own checks pass; `--release` passes at both levels (tile 29 groups, top 31) | compact-6: tile at `eee89e6`, top at `867df9d`, `--release` at `6c90c9e` |
+| throughput | 2 bits per cycle, no gap in a sector | 2.000 (`FIGURE bits_per_cycle`) | bench `workload` in the top's sign-off at `867df9d` |
+| bit-exact against the model | every case | 12 model cases and 12 bench runs pass | bench group of both sign-off runs of compact-6; `make check-cases` in CI |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 99.6% / 98.3% | coverage group of both sign-off runs of compact-6 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control, survivors 97 and 98 proved equivalent (`make mutant-proofs`, rerun at `eee89e6`); tile 30 of 30, 19 of 20 in control, survivor 103 proved equivalent at the top's ports by two proofs joined by an argued induction (see Open) | mutants group of both sign-off runs of compact-6; the four proof targets at `eee89e6` (19 tasks as `formal/README.rst` gives them, 521 s), whose RTL is main's |
 | tile setup at SS, hold at FF | met at 800 MHz | +16.8 ps and +6.7 ps (sign-off) | tile-compact-6 at `eee89e6`, equal to tile-compact-5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (DRC, LVS, slack, clocks, IR, goals among them); setup +35.4 ps (SS), +78.2 (TT), +81.7 (FF), to registers and outputs; hold +19.1 ps (SS), +11.6 (TT), +5.2 (FF), on the tile views; clock-pin slew 29.9 ps at TT (at most 60); port-register spread 38.8 ps at SS (at most 62.5); figures recorded in `runs/signoff.csv` | compact-5, sign-off at `83ccc0c` (`-j 12`) |
-| cross-tile loop | meets setup at 800 MHz | flat timing: setup +53.4 ps (SS), +340.3 ps (TT), +500.0 ps (FF); hold +183.3 / +136.6 / +107.1 ps | flat timing of compact-5 |
-| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +27.2 ps (SS), +78.2 ps (TT), +81.7 ps (FF); hold +18.1 ps (SS), +11.6 ps (TT), +3.9 ps (FF); shift setup at least 3,847.1 ps | flat timing of compact-5 |
-| core-clock skew, all registers | at most 100 ps | 84.2 ps at SS, 75.9 ps at TT, 72.2 ps at FF (flat, with SPEF) | flat timing of compact-5 |
-| skew between tile clock pins | 30 ps | 17.5 ps at SS (398.8 to 416.3 ps), 15.9 ps at TT, 15.1 ps at FF, on extraction | `make clock-pins` on compact-5 |
-| static IR drop | 1% tile, 2% top | tile 0.061%; top 1.031% (VDD) and 1.706% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.857% (VDD) and 1.413% (VSS) of 0.77 V; at SS power 1.270% (VDD) and 2.103% (VSS, 13.2 mV of 0.63 V), over the top's share (see Open); the tiles at their TT power in each | sign-off runs of compact-5; FF: IR group alone with `-D power_corner=FF` |
-| power | no target; `workload` bench activity | tile 3.17 / 3.64 / 4.83 mW at SS / TT / FF; whole block 85.3 / 94.6 / 116.9 mW, of which the top's own cells 8.9 / 10.7 / 14.0 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF, on compact-5 |
-| outline (die area) | tile at most 5,390 um2, top at most 132,100 um2 | tile 83.16 x 64.80 um (5,388.8 um2, core 5,073.8); top 403.22 x 322.65 um (130,098 um2, core 128,535); both goals pass | sign-off runs of compact-5 |
-| tile views against flat timing | no target | no class of tile output more than 5.6 ps easier on the views than flat, at SS, TT or FF, setup or hold (`pm_out` setup 4.0 / 5.6 / 5.6 ps, hold 5.4 / 4.5 / 3.7; `set_out` setup 3.1 / 3.2 / 3.5) | `make view-compare` on compact-5 |
-| SLVT share | at most 28% of all cells | 6.2% of 436,142 cells (16 tiles and the top) | `make vt-design` on compact-5 |
-| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of compact-5 |
-| DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (271 of 1,353 windows; the deck's stock markers 210,951), with the SRAM cells streamed empty | sign-off runs of compact-5 |
-| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on compact-5 |
-| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` in CI on a clean clone of `eee89e6` |
-| tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | tile-compact-5 |
-| die aspect, channels | 1.25, at most 12 um | 1.2497; channels 10.8 to 11.88 um (final check) | compact-5 |
-| cells | about 365,000 | 368,425 at synthesis; 436,142 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups (DRC, LVS, slack, clocks, IR, goals among them); setup +37.2 ps (SS), +69.9 (TT), +70.8 (FF), to registers and outputs; hold +14.5 ps (SS), +9.8 (TT), +5.1 (FF), on the tile views; clock-pin slew 36.6 ps at TT (at most 60); port-register spread 38.5 ps at SS (at most 62.5); figures recorded in `runs/signoff.csv` | compact-6, sign-off at `867df9d` (`-j 12`) |
+| cross-tile loop | meets setup at 800 MHz | flat timing: setup +54.0 ps (SS), +340.1 ps (TT), +500.1 ps (FF); hold +187.7 / +139.0 / +108.4 ps | flat timing of compact-6 |
+| setup and hold, whole design | met in func and shift, SS and FF | flat timing: setup +25.7 ps (SS), +69.9 ps (TT), +70.8 ps (FF); hold +14.5 ps (SS), +9.8 ps (TT), +2.6 ps (FF); shift setup at least 3,813.1 ps | flat timing of compact-6 |
+| core-clock skew, all registers | at most 100 ps | 69.1 ps at SS, 59.2 ps at TT, 61.9 ps at FF (flat, with SPEF) | flat timing of compact-6 |
+| skew between tile clock pins | 30 ps | 16.2 ps at SS (372.6 to 388.8 ps), 16.3 ps at TT, 18.8 ps at FF, on extraction | `make clock-pins` on compact-6 |
+| static IR drop | 1% tile, 2% top | tile 0.061%; top 1.032% (VDD) and 1.706% (VSS) at TT from the bumps of the specification (sign-off); at FF power 0.858% (VDD) and 1.413% (VSS) of 0.77 V; at SS power 1.270% (VDD) and 2.104% (VSS, 13.3 mV of 0.63 V), over the top's share (see Open); the tiles at their TT power in each | sign-off runs of compact-6; SS and FF: power and IR groups alone with `-D power_corner` |
+| power | no target; `workload` bench activity | tile 3.17 / 3.64 / 4.83 mW at SS / TT / FF; whole block 85.6 / 95.0 / 117.5 mW, of which the top's own cells 9.2 / 11.1 / 14.5 (SS and FF summed from the runs of each level at that corner) | sign-off runs at TT, power group alone with `-D power_corner` at SS and FF, on compact-6 |
+| outline (die area) | tile at most 5,390 um2, top at most 132,100 um2 | tile 83.16 x 64.80 um (5,388.8 um2, core 5,073.8); top 403.22 x 322.65 um (130,098 um2, core 128,535); both goals pass | sign-off runs of compact-6 |
+| tile views against flat timing | no target | no class of tile output more than 5.2 ps easier on the views than flat, at SS, TT or FF, setup or hold (`pm_out` setup 4.1 / 4.8 / 5.2 ps, hold 4.9 / 4.0 / 3.2; `set_out` setup 3.4 / 3.2 / 3.8) | `make view-compare` on compact-6 |
+| SLVT share | at most 28% of all cells | 6.2% of 436,635 cells (16 tiles and the top) | `make vt-design` on compact-6 |
+| routing | no violation, tiles M1-M5, top M1-M7 | 0 router violations at both levels; layer check passes | sign-off runs of compact-6 |
+| DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (271 of 1,353 windows; the deck's stock markers 212,020), with the SRAM cells streamed empty | sign-off runs of compact-6 |
+| scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on compact-6 |
+| four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` in `make own-checks-run` on compact-6 and in CI on a clean clone of `eee89e6` |
+| tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | tile-compact-6 |
+| die aspect, channels | 1.25, at most 12 um | 1.2497; channels 10.8 to 11.88 um (final check) | compact-6 |
+| cells | about 365,000 | 368,425 at synthesis; 436,635 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-6 |
 
 ## What is closed and what is open
 
-Closed: the set engine's done flag kept over a core reset (RTL of
-`5411667`), the bench run that fails on the RTL before it
-(`core_reset_window_sweep`, carried by `core_reset`) and the interface's
-cycles of a set-window access cut by a core reset (*Ashfall-NPML interface*,
-Resets); compact-5's sign-off at both levels, with the repaired RTL
-of `fbdc09b` (the set engine swaps in no set that a waiting request or a
-waiting set write replaces, and the AXI port takes no set-window transfer
-while an earlier one is still in the core), the two bench runs that fail on
-the RTL before it (`start_at_load_end` and `axi_reset_window_read`, carried by
+Closed: main's sign-off at both levels on compact-6, with the RTL of
+`5411667`, whose set-window done flag survives a core reset, so that an
+access that the core served before the reset is answered OKAY and one
+answered SLVERR has had no effect; the bench run that fails on the RTL
+before it (`core_reset_window_sweep`, carried by `core_reset`) and the
+interface's cycles of a set-window access cut by a core reset
+(*Ashfall-NPML interface*, Resets). Before it, compact-5's sign-off with the
+repaired RTL of `fbdc09b` (the set engine swaps in no set that a waiting
+request or a waiting set write replaces, and the AXI port takes no
+set-window transfer while an earlier one is still in the core), the two
+bench runs that fail on the RTL before it (`start_at_load_end` and
+`axi_reset_window_read`, carried by
 `zones` and `axi_reset_set_write`), the interface's statements of STATUS,
 the register and set engine cycles, AXI order and latency and the meetings
 of the set engine (*Ashfall-NPML interface*), the H-tree's root slew and
@@ -140,7 +132,7 @@ The compact outline took one change after its first full build. Compact-1
 passed every sign-off group but IR, where VSS dropped 2.12% at the set SRAMs
 (at most 2%). With M8 at 10.8 um the same database read 1.54%. The grown die
 of compact-3 read 2.14% at the decision SRAMs, and M8 at 5.4 um brought
-compact-4 and compact-5 to 1.706%. Under those denser straps the one wire
+compact-4 to compact-6 to 1.706%. Under those denser straps the one wire
 from the clock port to the H-tree's root gave the root an input slew of
 341.8 ps at SS on compact-4, and a sixth ECO round's repeater after the last
 clock balance moved the tiles 30 ps early and broke hold. Compact-5 builds
@@ -149,18 +141,16 @@ sixth round finds nothing to do (`runs/compact-4.rst`, `runs/compact-5.rst`).
 
 Open:
 
-* The top's layout, views and sign-off with the RTL of `5411667`
-  (compact-6, above). The build was stopped in the fifth ECO round
-  (`runs/compact-6.rst`). `make -k -j2 signoff SIGNOFF_FLAGS=--record` finishes both levels from the
-  stages that are up to date, and the top's views are then committed.
 * No release has been named for main, and there is no release record of
-  compact-5, although it passes the release bars at both levels.
+  compact-6, although it passes the release bars at both levels.
 * *Ashfall-NPML integration notes* still give release 1.1's outline, tile
   size and views figures, apart from its reset paragraphs.
 * At SS power, which sign-off does not judge (its power corner is TT), the
-  top's VSS drop reads 2.103% (13.2 mV of 0.63 V at decision bank 3), over
-  the top's 2% share of the requirement's 3%, and VDD 1.270%. With the tile's
-  0.061% the sum stays under 3%. At TT and FF both rails pass.
+  top's VSS drop reads 2.104% (13.3 mV of 0.63 V at decision bank 3), over
+  the top's 2% share of the requirement's 3%, and VDD 1.270%: the power and
+  IR groups alone with `-D power_corner=SS` on compact-6 end in SIGNOFF FAIL
+  on VSS. With the tile's 0.061% the sum stays under 3%. At TT and FF both
+  rails pass.
 * The bump rule of the specification leaves the compact top 80 VDD bumps but
   63 VSS bumps, since VSS's staggered rows and columns fit fewer times into
   the smaller die.
@@ -223,10 +213,12 @@ domain not yet in reset. Bench runs `axi_reset_set_write` and
 
 Weaknesses that the own checks and the flow leave:
 
-* CI misses its aim of 20 minutes. On a clean clone of `eee89e6` with an
-  empty HOME it passed in 59.5 minutes at the lowest priority, beside a build
-  of both levels, the tile's sign-off and the proof targets; its bench groups
-  took 30 minutes at the top and 48 at the tile. Most of that is the sign-off
+* CI misses its aim of 20 minutes. On a clean clone of `6c90c9e` with an
+  empty HOME it passed in 56.2 minutes at the lowest priority, beside the
+  release runs of both levels; on a clean clone of `eee89e6` in 59.5
+  minutes, beside a build of both levels, the tile's sign-off and the proof
+  targets, where its bench groups took 30 minutes at the top and 48 at the
+  tile. Most of that is the sign-off
   tool's C++ compile of the Verilated bench. Verilator inlines every task of
   the bench into its main initial block, which comes out as one C++ file
   that a single gcc process compiles: 15.5 MB with `core_reset_window_sweep`,
@@ -253,7 +245,8 @@ Weaknesses that the own checks and the flow leave:
 * The sixth ECO round repairs no timing, since its session has no
   extraction of the nets it splits. Its H-tree repeater would come after the
   last clock balance and move the tiles against the register tree (30 ps on
-  compact-4), so it is a guard only; on compact-5 it found nothing to do.
+  compact-4), so it is a guard only; on compact-5 and compact-6 it found
+  nothing to do.
 * The sixth round's clock-pin slew rule repeats the third round's loop with
   60 ps at SS in place of 80. The third round's bound itself is what misreads
   a wire-driven slew, so the right mend is there, with one procedure for both
@@ -309,9 +302,10 @@ global placement, checks the floorplans of the tile and of the top, runs
 `signoff --early` on both levels and counts the SLVT share. It sees the
 floorplan check fail on a clock pin moved behind the set SRAMs, and the
 placement stage's setup check fail on a spare flop left out of the spare
-listing. On a clean clone of `eee89e6` with an empty HOME it passed in 59.5
-minutes at the lowest priority beside a build of both levels (see
-Weaknesses), on a clean clone of `0620863` in 29.0
+listing. On a clean clone of `6c90c9e` with an empty HOME it passed in 56.2
+minutes at the lowest priority beside the release runs of both levels, on
+one of `eee89e6` in 59.5 minutes at the lowest priority beside a build of
+both levels (see Weaknesses), on a clean clone of `0620863` in 29.0
 minutes on an otherwise idle machine (the longer `zones` run is most of the
 growth, since the mutant check repeats every run), at `2baa18d` in 31.4
 minutes at the lowest priority beside the top's sign-off, on a clean clone
