@@ -105,10 +105,9 @@ fifth round, with the rest of the work on the machine. ``make -k -j2
 views-ashfall_npml`` at ``54fbb47`` finished it from the saved databases:
 it ran the SLVT stage again, since the fifth round ends that stage's recipe
 and its database is written only then, then the sixth round, the finish and
-the views, from 19:07 to 19:42. The stages took
-11,545 s at 12 threads in all, from the floorplan to the views (11,617 s
-with the SLVT stage's two runs; ``reports/runtime.txt``), against 7,087 s
-for compact-5. The status files and logs of the rounds read:
+the views, from 19:07 to 19:42. The stages took 11,545 s at 12 threads in
+all, from the floorplan to the views (11,617 s with the SLVT stage's two
+runs; ``reports/runtime.txt``), against 7,087 s for compact-5. The status files and logs of the rounds read:
 
 =====  ==============================  ======================================
 round  found                           mended

@@ -84,7 +84,7 @@ The flow and documents are those of the commit that carries this README.
 | DRC | no class of error beyond a stock block's | tile 0 (36 of 63 windows); top 0 (271 of 1,353 windows; the deck's stock markers 212,020), with the SRAM cells streamed empty | sign-off runs of compact-6 |
 | scan | every chain shifts | 2 tile chains (1,042 and 1,043), 8 top chains (8,340 x 4, 706 x 3, 170) pass | `make scan-sim-LEVEL` on compact-6 |
 | four-state reset | no control output unknown | 0 unknown in 7,728 cycles | `make four-state` in `make own-checks-run` on compact-6 and in CI on a clean clone of `eee89e6` |
-| tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | tile-compact-6 |
+| tile starting utilization | 58% | 58.4% of 5,074 um2 with scan flops (floorplan check) | floorplan check in CI on a clean clone of `6c90c9e` |
 | die aspect, channels | 1.25, at most 12 um | 1.2497; channels 10.8 to 11.88 um (final check) | compact-6 |
 | cells | about 365,000 | 368,425 at synthesis; 436,635 finished (16 tiles and the top, as the SLVT count takes them) | first synthesis `28fa0d8`, compact-6 |
 
